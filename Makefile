@@ -68,3 +68,6 @@ top:
 
 clean:
 	rm -rf build/pdi_slice build/pdi_top build/signoff
+
+# Project checks that the sign-off command does not make
+include $(sort $(wildcard mk/*.mk))
