@@ -2,6 +2,7 @@
 #   ABSTRACT_CORNER  corner of this session, the only one that CORNERS names
 #   ABSTRACT_CORNERS all corners; the first session also writes the LEF
 #   ABSTRACT_DIR     output folder
+#   ABSTRACT_SPEF    extracted parasitics of a routed database, else estimated
 # One corner a session: with several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
 
@@ -15,7 +16,12 @@ read_db $::env(ABSTRACT_ODB)
 set ::pdi_timing_model 1
 read_sdc $::env(SLICE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+  report_parasitic_annotation
+} else {
+  estimate_parasitics -placement
+}
 if {[llength [get_nets -quiet -hierarchical clknet*]]} {
   set_propagated_clock [all_clocks]
 }

@@ -1,7 +1,8 @@
 # pdi_slice implementation, from the project root:
-#   make -f flow/pdi_slice/Makefile place
-# Targets: synth size floorplan global-place place cts abstract report check
-#          ci ci-checks ci-selftest check-selftest clean
+#   make -f flow/pdi_slice/Makefile views
+# Targets: synth size floorplan global-place place cts grt route finish views
+#          abstract abstract-gp report check ci ci-checks ci-selftest
+#          check-selftest clean
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -33,8 +34,12 @@ SYNTH_SETTINGS = $(call settings,PLATFORM|DESIGN_NAME|VERILOG_FILES|SDC_FILE|SYN
 FLOORPLAN_SETTINGS = $(call settings,DIE_AREA|CORE_AREA|MACRO_.*|PDN_TCL|POST_PDN_TCL|POST_FLOORPLAN_TCL|.*ROUTING_LAYER|SCAN_.*|TEST_MODE_PORT|CORNERS|.*_LIB_FILES|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN)
 PLACE_SETTINGS = $(call settings,PLACE_.*|POST_GLOBAL_PLACE_TCL|POST_DETAIL_PLACE_TCL|SCAN_.*)
 CTS_SETTINGS = $(call settings,SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|CTS_.*|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT)
+GRT_SETTINGS = $(call settings,ROUTING_LAYER_ADJUSTMENT|.*ROUTING_LAYER|GLOBAL_ROUTE_ARGS|PRE_GLOBAL_ROUTE_TCL|SKIP_INCREMENTAL_REPAIR|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN)
+ROUTE_SETTINGS = $(call settings,DETAILED_ROUTE_.*|SKIP_ANTENNA_.*|FILL_CELLS)
+FINISH_SETTINGS = $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*)
 
-.PHONY: synth size floorplan global-place place cts abstract abstract-gp write-abstract report check ci \
+.PHONY: synth size floorplan global-place place cts grt route finish views abstract abstract-gp \
+	write-abstract report check ci \
 	ci-checks ci-selftest check-selftest clean
 
 synth:
@@ -69,8 +74,33 @@ cts: place
 	  $(ROOT)/sdc/pdi_slice.sdc $(CTS_SETTINGS) -- \
 	  $(ORFS) do-cts
 
-# Timing views, one session a corner, and the abstract LEF.
+grt: cts
+	@$(STAGE) grt $(RESULTS)/5_1_grt.odb \
+	  $(STAMPS)/cts $(GRT_SETTINGS) -- \
+	  $(ORFS) do-5_1_grt
+
+route: grt
+	@$(STAGE) route $(RESULTS)/5_route.odb \
+	  $(STAMPS)/grt $(ROUTE_SETTINGS) -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, the final database, netlist, DEF and SPEF, then the GDS
+finish: route
+	@$(STAGE) finish $(RESULTS)/6_final.gds \
+	  $(STAMPS)/route $(FINISH_SETTINGS) -- \
+	  $(ORFS) do-finish do-gds
+
+# Hand-off views of the routed slice: timing views one session a corner,
+# written from the extracted parasitics, and the abstract LEF.
+views: finish
+	@$(STAGE) views $(WORK)/abstract/pdi_slice_fast.lib \
+	  $(STAMPS)/finish $(COMMON)/write_abstract.tcl $(ROOT)/sdc/pdi_slice.sdc -- \
+	  $(MAKE) --no-print-directory -f $(SLICE)/Makefile write-abstract \
+	    ABSTRACT_SOURCE=6_final ABSTRACT_SPEF=$(RESULTS)/6_final.spef
+
+# Views of an unrouted slice, for trials of the top only
 ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_SPEF ?=
 abstract: place
 	@$(MAKE) --no-print-directory -f $(SLICE)/Makefile write-abstract
 
@@ -84,6 +114,7 @@ write-abstract:
 	@for corner in slow typical fast; do \
 	  $(RUN) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
 	    ABSTRACT_ODB=$(RESULTS)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(WORK)/abstract \
+	    ABSTRACT_SPEF=$(ABSTRACT_SPEF) \
 	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
