@@ -1,7 +1,7 @@
 # pdi_top implementation, from the project root:
 #   make -f flow/pdi_top/Makefile place
 # Targets: views synth floorplan place report congestion check check-selftest
-#          cts grt clean
+#          cts grt route finish clean
 # A stage runs again when the content of its inputs changes.
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -43,7 +43,7 @@ FLOORPLAN_SETTINGS = $(call settings,PRE_FLOORPLAN_TCL|FASTROUTE_TCL|MACRO_.*|PD
 PLACE_SETTINGS = $(call settings,PLACE_.*|POST_GLOBAL_PLACE_TCL|POST_DETAIL_PLACE_TCL|SCAN_.*)
 CTS_SETTINGS = $(call settings,SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|CTS_.*|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|TOP_SDC)
 
-.PHONY: views synth floorplan place report congestion check check-selftest cts grt clean
+.PHONY: views synth floorplan place report congestion check check-selftest cts grt route finish clean
 
 views:
 	@if [ "$(SLICE_VIEWS)" = "$(WORK)/provisional" ]; then \
@@ -67,7 +67,8 @@ floorplan: synth
 
 place: floorplan
 	@$(STAGE) place $(RESULTS)/3_place.odb \
-	  $(STAMPS)/floorplan $(COMMON)/scan_stitch.tcl $(TOP)/post_detail_place.tcl $(PLACE_SETTINGS) -- \
+	  $(STAMPS)/floorplan $(COMMON)/scan_stitch.tcl $(TOP)/post_detail_place.tcl \
+	  $(TOP)/align_repeaters.tcl $(PLACE_SETTINGS) -- \
 	  $(ORFS) do-place
 	@$(MAKE) --no-print-directory -f $(TOP)/Makefile report
 
@@ -87,13 +88,26 @@ check-selftest:
 
 cts: place
 	@$(STAGE) cts $(RESULTS)/4_cts.odb \
-	  $(STAMPS)/place $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(ROOT)/sdc/pdi_top.sdc $(CTS_SETTINGS) -- \
+	  $(STAMPS)/place $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(TOP)/align_repeaters.tcl \
+	  $(ROOT)/sdc/pdi_top.sdc $(CTS_SETTINGS) -- \
 	  $(ORFS) do-cts
 
 grt: cts
 	@$(STAGE) grt $(RESULTS)/5_1_grt.odb \
-	  $(STAMPS)/cts $(call settings,ROUTING_LAYER_ADJUSTMENT|.*ROUTING_LAYER) -- \
+	  $(STAMPS)/cts $(call settings,ROUTING_LAYER_ADJUSTMENT|.*ROUTING_LAYER|GLOBAL_ROUTE_ARGS|SKIP_INCREMENTAL_REPAIR|PRE_GLOBAL_ROUTE_TCL) -- \
 	  $(ORFS) do-5_1_grt
+
+route: grt
+	@$(STAGE) route $(RESULTS)/5_route.odb \
+	  $(STAMPS)/grt $(call settings,DETAILED_ROUTE_.*|SKIP_ANTENNA_.*|FILL_CELLS) -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, the final database, netlist, DEF and SPEF, then the GDS with the
+# slices' own GDS
+finish: route
+	@$(STAGE) finish $(RESULTS)/6_final.gds \
+	  $(STAMPS)/route $(TOP)/final_report.tcl $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS) -- \
+	  $(ORFS) do-finish do-gds
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)

@@ -98,5 +98,17 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
+# Global and detailed routing
+# FastRoute assigns the wires over the slices to the blocked lower layers and
+# overflowed by 431,149 in top-grt-1; CUGR keeps them on M7. The repairs of
+# the route stage would put new repeaters in the channels unaligned, so the
+# top is repaired after its clock tree only.
+export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+
+# GDS
+# The slices' own layout goes into the top's stream; the SRAM views have none.
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/pdi_slice/results/asap7/pdi_slice/base/6_final.gds

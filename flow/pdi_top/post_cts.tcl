@@ -65,6 +65,7 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+source $::env(TOP_FLOW)/align_repeaters.tcl
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -5,6 +5,7 @@
 # Hold waits for the clock tree.
 estimate_parasitics -placement
 repair_timing_helper -setup
+source $::env(TOP_FLOW)/align_repeaters.tcl
 detailed_placement
 check_placement -verbose
 global_connect
