@@ -1,4 +1,4 @@
-include = "signoff/pdi_top.limits.toml"
+include = ["signoff/pdi_top.limits.toml", "signoff/pdi_top_bumps.toml"]
 design = "designs/pdi_top.json"
 patience = 4
 
