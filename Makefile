@@ -8,7 +8,8 @@ SLICE_RESULTS = build/pdi_slice/results/asap7/pdi_slice/base
 TOP_RESULTS = build/pdi_top/results/asap7/pdi_top/base
 
 .PHONY: ci model-test cases-check unit bench function mutants slice-ci \
-	early early-slice early-top floorplan-check slice top views clean
+	early early-slice early-top floorplan-check slice top views clean \
+	signoff signoff-slice signoff-top own-checks handoff bumps
 
 # Checks run on every landing
 ci: model-test cases-check unit function mutants slice-ci early floorplan-check
@@ -66,8 +67,55 @@ slice:
 top:
 	$(TOP_FLOW) place
 
+# Both levels from RTL to GDS, the sign-off command on each, then the
+# project's own checks. Every step runs, and any failure fails the target.
+OWN_CHECKS = check-scan check-reset-x check-latency check-flat-timing check-port-budgets \
+	check-slvt check-utilization check-channels
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-slice:
+	$(SLICE_FLOW) views NUM_CORES=$(JOBS)
+	signoff run signoff/pdi_slice.toml -j $(JOBS) --out build/signoff/pdi_slice
+
+signoff-top:
+	$(TOP_FLOW) finish NUM_CORES=$(JOBS)
+	signoff run signoff/pdi_top.toml -j $(JOBS) --out build/signoff/pdi_top
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
+# SPEF and SDC
+HANDOFF = build/handoff
+handoff:
+	$(SLICE_FLOW) views NUM_CORES=$(JOBS)
+	$(TOP_FLOW) views-handoff NUM_CORES=$(JOBS)
+	mkdir -p $(HANDOFF)/pdi_slice $(HANDOFF)/pdi_top
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/pdi_slice/
+	cp build/pdi_slice/abstract/pdi_slice.lef build/pdi_slice/abstract/pdi_slice_*.lib $(HANDOFF)/pdi_slice/
+	cp sdc/pdi_slice.sdc sdc/pdi_slice_shift.sdc $(HANDOFF)/pdi_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pdi_top/
+	cp build/pdi_top/abstract/pdi_top.lef build/pdi_top/abstract/pdi_top_*.lib $(HANDOFF)/pdi_top/
+	cp sdc/pdi_top.sdc sdc/pdi_top_shift.sdc $(HANDOFF)/pdi_top/
+
+# Bump feed points of the top's drop analysis, from its floorplan
+bumps:
+	$(TOP_FLOW) floorplan
+	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_OUT=signoff/pdi_top_bumps.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl
+
 clean:
-	rm -rf build/pdi_slice build/pdi_top build/signoff
+	rm -rf build/pdi_slice build/pdi_top build/signoff build/handoff
 
 # Project checks that the sign-off command does not make
 include $(sort $(wildcard mk/*.mk))

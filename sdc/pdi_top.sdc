@@ -35,7 +35,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the driving cell, which the
+# chip times itself.
+if {![info exists ::pdi_timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # core_clk ports

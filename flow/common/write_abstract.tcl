@@ -2,6 +2,7 @@
 #   ABSTRACT_CORNER  corner of this session, the only one that CORNERS names
 #   ABSTRACT_CORNERS all corners; the first session also writes the LEF
 #   ABSTRACT_DIR     output folder
+#   ABSTRACT_SDC     constraints of the level's main mode
 #   ABSTRACT_SPEF    extracted parasitics of a routed database, else estimated
 # One corner a session: with several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
@@ -14,7 +15,7 @@ read_db $::env(ABSTRACT_ODB)
 # The view leaves out the input driving cells, which the top times itself:
 # otherwise the clock port's driver is counted into every arc.
 set ::pdi_timing_model 1
-read_sdc $::env(SLICE_SDC)
+read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
   read_spef $::env(ABSTRACT_SPEF)

@@ -114,7 +114,7 @@ write-abstract:
 	@for corner in slow typical fast; do \
 	  $(RUN) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
 	    ABSTRACT_ODB=$(RESULTS)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(WORK)/abstract \
-	    ABSTRACT_SPEF=$(ABSTRACT_SPEF) \
+	    ABSTRACT_SPEF=$(ABSTRACT_SPEF) ABSTRACT_SDC=$(ROOT)/sdc/pdi_slice.sdc \
 	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 

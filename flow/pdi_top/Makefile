@@ -1,7 +1,7 @@
 # pdi_top implementation, from the project root:
 #   make -f flow/pdi_top/Makefile place
 # Targets: views synth floorplan place report congestion check check-selftest
-#          cts grt route finish clean
+#          cts grt route finish views-handoff clean
 # A stage runs again when the content of its inputs changes.
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -43,7 +43,8 @@ FLOORPLAN_SETTINGS = $(call settings,PRE_FLOORPLAN_TCL|FASTROUTE_TCL|MACRO_.*|PD
 PLACE_SETTINGS = $(call settings,PLACE_.*|POST_GLOBAL_PLACE_TCL|POST_DETAIL_PLACE_TCL|SCAN_.*)
 CTS_SETTINGS = $(call settings,SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|CTS_.*|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|TOP_SDC)
 
-.PHONY: views synth floorplan place report congestion check check-selftest cts grt route finish clean
+.PHONY: views synth floorplan place report congestion check check-selftest cts grt route finish \
+	views-handoff clean
 
 views:
 	@if [ "$(SLICE_VIEWS)" = "$(WORK)/provisional" ]; then \
@@ -108,6 +109,17 @@ finish: route
 	@$(STAGE) finish $(RESULTS)/6_final.gds \
 	  $(STAMPS)/route $(TOP)/final_report.tcl $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS) -- \
 	  $(ORFS) do-finish do-gds
+
+# Hand-off views of the routed top: timing views one session a corner, from
+# the extracted parasitics, and the abstract LEF
+views-handoff: finish
+	@mkdir -p $(WORK)/abstract
+	@for corner in slow typical fast; do \
+	  $(RUN) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
+	    ABSTRACT_ODB=$(RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
+	    ABSTRACT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
+	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)

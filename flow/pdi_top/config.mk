@@ -35,6 +35,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(RAM_MASTER).lib $(SLICE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(RAM_MASTER).lib $(SLICE_FAST_LIB)
+# The typical corner is read only to write the top's typical timing view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(RAM_MASTER).lib $(SLICE_VIEWS)/pdi_slice_typical.lib
 
 # Threshold voltages
 # LVT first: it gives the flops, clock gates and clock buffers. SLVT is only
