@@ -2,5 +2,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_placed.rpt -verbose
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_placed.rpt
+write_guides $::env(RESULTS_DIR)/3_place.guide
