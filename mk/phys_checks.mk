@@ -52,6 +52,7 @@ PHYS_SESSION_DIRS = $(addprefix $(PHYS_FLAT)/,$(PHYS_SESSIONS))
 PHYS_SLICE_VIEW_ODB ?= $(SLICE_RESULTS)/4_cts.odb
 PHYS_TOP_VIEW_ODB ?= $(TOP_RESULTS)/4_cts.odb
 phys-placed-views:
+	@mkdir -p $(PHYS_WORK)
 	VIEW_ODB=$(PHYS_SLICE_VIEW_ODB) VIEW_OUT=$(PHYS_WORK)/placed/pdi_slice VIEW_LIBS="$(PHYS_LIBS_slow)" \
 	  $(PHYS_OPENROAD) $(PHYS_SCRIPTS)/write_placed_views.tcl > $(PHYS_WORK)/placed_slice.log 2>&1
 	VIEW_ODB=$(PHYS_TOP_VIEW_ODB) VIEW_OUT=$(PHYS_WORK)/placed/pdi_top VIEW_LIBS="$(PHYS_LIBS_slow)" \

@@ -77,9 +77,9 @@ if {![llength $argv]} {
   lappend failures "no sessions"
 }
 
-set figure [format "setup WNS %s ps, hold WNS %s ps" \
-  [expr {$worst_setup < 1e29 ? [format %.1f $worst_setup] : "none"}] \
-  [expr {$worst_hold < 1e29 ? [format %.1f $worst_hold] : "none"}]]
+set figure [format "setup WNS %s, hold WNS %s" \
+  [expr {$worst_setup < 1e29 ? [format "%.1f ps" $worst_setup] : "none"}] \
+  [expr {$worst_hold < 1e29 ? [format "%.1f ps" $worst_hold] : "none"}]]
 if {[llength $failures]} {
   puts "CHECK flat-timing FAIL $figure; [join $failures {; }]"
   exit 1

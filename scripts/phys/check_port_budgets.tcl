@@ -162,7 +162,10 @@ foreach dir $sessions {
     }
     if {[dict exists $skipped $slice]} {
       set list [dict get $skipped $slice]
-      puts "port-budgets: $session $slice not judged: [llength $list] pin sides, [lrange $list 0 5][expr {[llength $list] > 6 ? " ..." : ""}]"
+      set constants [llength [lsearch -all $list {*(constant *}]]
+      puts [format "port-budgets: %-11s %-8s not judged: %d constant pins, %d pin sides without a timed path: %s%s" \
+        $session $slice $constants [expr {[llength $list] - $constants}] [lrange $list 0 3] \
+        [expr {[llength $list] > 4 ? " ..." : ""}]]
     }
     # Only a pin held constant by case analysis may go unjudged.
     if {[dict exists $untimed $slice]} {

@@ -44,6 +44,7 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x28]
 
+# Pin helpers
 proc value {pin property} {
   set text [get_property $pin $property]
   if {$text eq "" || ![string is double -strict $text] || abs($text) > 1e20} {
@@ -108,13 +109,18 @@ set unannotated ""
 set partial ""
 set listed {}
 set section ""
+set stray 0
 foreach line $lines {
   if {[regexp {^Found (\d+) unannotated drivers} $line -> unannotated]} {
     set section unannotated
   } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
     set section partial
-  } elseif {[string trim $line] ne "" && $section ne ""} {
-    lappend listed [list $section [string trim $line]]
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+    lappend listed [list $section $name]
+  } elseif {[regexp {^  +\S+$} $line] && $section eq "partial"} {
+    # The unannotated loads of the driver above
+  } elseif {[string trim $line] ne ""} {
+    set stray 1
   }
 }
 proc load_count {pin} {
@@ -143,7 +149,7 @@ foreach entry $listed {
     lappend missing $name
   }
 }
-if {$unannotated eq "" || $partial eq "" || [llength $listed] != $unannotated + $partial} {
+if {$stray || $unannotated eq "" || $partial eq "" || [llength $listed] != $unannotated + $partial} {
   figure unannotated unparsed
 } else {
   figure unannotated [llength $missing]
