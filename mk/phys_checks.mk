@@ -97,12 +97,8 @@ check-flat-timing-selftest check-port-budgets-selftest:
 	  "$(PHYS_TOP_OUT)" "$(PHYS_SLICE_OUT)" "$(PHYS_LIBS_slow)"
 
 check-slvt:
-	@status=0; \
-	SLVT_ODB=$(PHYS_SLICE_FINAL_ODB) SLVT_LEVEL=pdi_slice SLVT_LIMIT=$(PHYS_SLVT_LIMIT) \
-	  $(PHYS_OPENROAD) $(PHYS_SCRIPTS)/check_slvt.tcl || status=1; \
-	SLVT_ODB=$(PHYS_TOP_FINAL_ODB) SLVT_LEVEL=pdi_top SLVT_LIMIT=$(PHYS_SLVT_LIMIT) \
-	  $(PHYS_OPENROAD) $(PHYS_SCRIPTS)/check_slvt.tcl || status=1; \
-	exit $$status
+	@SLVT_LEVELS="pdi_slice $(PHYS_SLICE_FINAL_ODB) pdi_top $(PHYS_TOP_FINAL_ODB)" SLVT_LIMIT=$(PHYS_SLVT_LIMIT) \
+	  $(PHYS_OPENROAD) $(PHYS_SCRIPTS)/check_slvt.tcl
 
 check-utilization:
 	@UTIL_PLACED=$(PHYS_SLICE_PLACED_ODB) UTIL_FINAL=$(PHYS_SLICE_FINAL_ODB) UTIL_LIMIT=$(PHYS_UTILIZATION_LIMIT) \

@@ -253,10 +253,11 @@ budget check, which finds no timed path on 627 of each slice's pins in shift.
 ``scan_out`` pins are wired through repeaters to the top's scan ports. The
 top gives those ports 550 ps in func and 2,000 ps in shift, so the outside
 part of a slice scan pin is that budget plus the channel wire, above the
-slice's 550 ps (2,196 ps at ``u_slice0/scan_in[0]`` in shift, slow). The
-two levels' constraints have to agree on these pins before the check can
-pass. In func the check also judges them, although ``scan_en`` is held at 0
-there, and it does not leave them out yet.
+slice's 550 ps (2,196 ps at ``u_slice0/scan_in[0]`` in shift, slow). This
+holds in func too, because OpenSTA keeps the setup check at a scan flop's
+``SI`` with ``scan_en`` held at 0 (the slice alone times ``scan_in[0]`` to
+``gnt_port_q[0]/SI`` in func). The two levels' constraints have to agree on
+these pins before the check can pass, whatever the clock trees.
 
 Not checked
 -----------
@@ -270,6 +271,8 @@ Not checked
   (they cannot run). The final utilization figure above is the clock tree's.
 - In shift the latency helper finds 288 registers per slice, so *M* in shift
   is their mean (4 ps from the func figure).
+- Hold inside a slice is expected to read a few ps worse flat than alone.
+  With the discarded top tree in the flat run we did not compare the two.
 - The electrical reports (slew and capacitance) of each session are written
   to ``electrical.rpt`` but not judged.
 - The flat self-tests plant their faults at one pin, ``u_slice1/cmd_data[132]``,

@@ -50,9 +50,9 @@ write_db $::env(BAD_ODB)
 TCL
     bad=$work/slvt_bad.odb
     make_bad "$work/bad.tcl" "$slice_odb" "$bad" || { echo "CHECK $check-selftest FAIL cannot build the bad input (see $bad.log)"; exit 1; }
-    SLVT_ODB=$bad SLVT_LEVEL=pdi_slice SLVT_LIMIT=32 $openroad_run "$scripts/check_slvt.tcl" >"$work/check.log" 2>&1
+    SLVT_LEVELS="pdi_slice $bad pdi_top $top_odb" SLVT_LIMIT=32 $openroad_run "$scripts/check_slvt.tcl" >"$work/check.log" 2>&1
     status=$?
-    expect='^CHECK slvt/pdi_slice FAIL (3[3-9]|4[0-9])\.'
+    expect='^CHECK slvt FAIL pdi_slice (3[3-9]|4[0-9])\.'
     ;;
   utilization)
     # Unplaced buffers worth four points of the core
