@@ -20,9 +20,10 @@ passes only when the check fails on that copy for the expected reason.
 ====================== ========================================== ================================ ======================
 target                 judges                                     limit                            self-test fault
 ====================== ========================================== ================================ ======================
-check-flat-timing      setup and hold slack, TNS, annotation and  no negative slack, every loaded  net left out of the
-                       clocked registers, flat, per mode and      net annotated, every register    top's SPEF; net with
-                       corner                                     clocked on its active edge       100 kOhm resistors
+check-flat-timing      setup and hold slack, TNS, annotation,     no negative slack, every loaded  net left out of the
+                       clocked registers and the timer's          net annotated, every register    top's SPEF; net with
+                       warnings, flat, per mode and corner        clocked on its active edge, no   100 kOhm resistors
+                                                                  warning
 check-port-budgets     outside part of every slice pin, in each   550 ps at most, 0 ps at least,   net with 100 kOhm
                        of the four placed contexts                from the slice's constraints     resistors into
                                                                                                    ``u_slice1``
@@ -72,6 +73,10 @@ Two things differ from the top's own sign-off:
   constraints are read flat, so the top's own port budgets count from a
   register near the mean of all registers, most of them inside the slices.
   The top alone counts from its own registers.
+
+The Liberty warnings of ASAP7 about timing groups on output pins (STA-1212)
+are expected. Any other warning of a session, such as a cell the link could
+not find or a SPEF name that matches nothing, fails the check.
 
 A driver counts as unannotated only when its net has a load. The CTS dummy
 loads (``clkload*``, 2,677 of them) and the unused input ``ahb_htrans[0]``

@@ -60,6 +60,22 @@ foreach dir $argv {
       }
     }
   }
+  # Warnings of the session, other than the ASAP7 Liberty's timing groups on
+  # output pins (STA-1212), point at a link, parasitics or constraint fault.
+  set warnings {}
+  if {[file exists $dir/session.log]} {
+    set channel [open $dir/session.log]
+    foreach line [split [read $channel] \n] {
+      if {[regexp -nocase {warning|error} $line] && ![regexp {1212} $line]} {
+        lappend warnings [string trim $line]
+      }
+    }
+    close $channel
+  }
+  puts "flat-timing: [format %-11s $session] [llength $warnings] warnings in session.log"
+  if {[llength $warnings]} {
+    lappend failures "$session [llength $warnings] warnings ([lindex $warnings 0])"
+  }
   set unclocked [dict get $figures registers_without_clock]
   if {![string is integer -strict $unclocked]} {
     lappend failures "$session register clocks unparsed"
