@@ -235,8 +235,10 @@ more than 0.
 All five self-tests passed: each check failed on its faulty copy and named
 the planted fault. The development inputs of the two timing checks fail
 anyway, so their self-tests look for the planted net in the report: one
-unannotated driver, a setup path of -6,827 ps into ``u_slice1``, and
-``u_slice1/cmd_data[132]`` as the slice's worst input at 4,567 ps.
+unannotated driver, setup paths of -4,288 to -6,827 ps from
+``u_redirect/cmd_data[132]`` into the four slices (-5,277 ps into
+``u_slice1``), and ``u_slice1/cmd_data[132]`` as the slice's worst input at
+4,567 ps outside.
 
 Findings
 --------
