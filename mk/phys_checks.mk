@@ -53,9 +53,10 @@ PHYS_SLICE_VIEW_ODB ?= $(SLICE_RESULTS)/4_cts.odb
 PHYS_TOP_VIEW_ODB ?= $(TOP_RESULTS)/4_cts.odb
 phys-placed-views:
 	@mkdir -p $(PHYS_WORK)
-	VIEW_ODB=$(PHYS_SLICE_VIEW_ODB) VIEW_OUT=$(PHYS_WORK)/placed/pdi_slice VIEW_LIBS="$(PHYS_LIBS_slow)" \
+	@echo "views of $(PHYS_SLICE_VIEW_ODB) and $(PHYS_TOP_VIEW_ODB) in $(PHYS_WORK)/placed"
+	@VIEW_ODB=$(PHYS_SLICE_VIEW_ODB) VIEW_OUT=$(PHYS_WORK)/placed/pdi_slice VIEW_LIBS="$(PHYS_LIBS_slow)" \
 	  $(PHYS_OPENROAD) $(PHYS_SCRIPTS)/write_placed_views.tcl > $(PHYS_WORK)/placed_slice.log 2>&1
-	VIEW_ODB=$(PHYS_TOP_VIEW_ODB) VIEW_OUT=$(PHYS_WORK)/placed/pdi_top VIEW_LIBS="$(PHYS_LIBS_slow)" \
+	@VIEW_ODB=$(PHYS_TOP_VIEW_ODB) VIEW_OUT=$(PHYS_WORK)/placed/pdi_top VIEW_LIBS="$(PHYS_LIBS_slow)" \
 	  $(PHYS_OPENROAD) $(PHYS_SCRIPTS)/write_placed_views.tcl > $(PHYS_WORK)/placed_top.log 2>&1
 
 # One flat session for each mode and corner
@@ -83,7 +84,7 @@ $(PHYS_FLAT)/budgets_%.sdc: $(PHYS_SCRIPTS)/slice_budgets.tcl $(wildcard sdc/*.s
 
 # A session that fails leaves no figures, which the checks report.
 phys-sessions:
-	-@$(MAKE) --no-print-directory -k -j $(PHYS_JOBS) $(addsuffix /figures.txt,$(PHYS_SESSION_DIRS)) \
+	-@$(MAKE) --no-print-directory -s -k -j $(PHYS_JOBS) $(addsuffix /figures.txt,$(PHYS_SESSION_DIRS)) \
 	  $(PHYS_FLAT)/budgets_func.sdc $(PHYS_FLAT)/budgets_shift.sdc
 
 check-flat-timing: phys-sessions

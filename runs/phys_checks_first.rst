@@ -217,6 +217,8 @@ both modes and were not judged.
 level         SLVT cells   SLVT area    standard cells      left out
 ============= ============ ============ =================== ===================
 pdi_slice     0.8%         0.7%         43,742              4 SRAMs, 1,969 taps
+pdi_slice,    1.1%         1.1%         53,820              4 SRAMs, 1,969 taps
+clock tree
 pdi_top       0.0% (4)     0.0%         23,261              6 macros, 5,595
                                                             taps and end caps
 ============= ============ ============ =================== ===================
