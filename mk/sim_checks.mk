@@ -19,6 +19,9 @@ SIM_RESET_X_GATES ?= 1
 # The specification's bound
 SIM_LATENCY_BOUND = 24
 
+# C++ compile jobs of each Verilator build
+SIM_BUILD_JOBS ?= 2
+
 .PHONY: sim-placed-netlists check-scan check-scan-selftest check-reset-x check-reset-x-selftest \
 	check-latency check-latency-selftest
 
@@ -33,10 +36,10 @@ sim-placed-netlists:
 		openroad -no_init -no_splash -threads 1 -exit $(SIM_SCRIPTS)/write_netlist.tcl > $(SIM_WORK)/placed/pdi_top.log
 
 check-scan:
-	bash $(SIM_SCRIPTS)/check_scan.sh $(SIM_WORK)/scan $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST)
+	SIM_BUILD_JOBS=$(SIM_BUILD_JOBS) bash $(SIM_SCRIPTS)/check_scan.sh $(SIM_WORK)/scan $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST)
 
 check-scan-selftest:
-	bash $(SIM_SCRIPTS)/check_scan_selftest.sh $(SIM_WORK)/scan_selftest $(SIM_SLICE_NETLIST)
+	SIM_BUILD_JOBS=$(SIM_BUILD_JOBS) bash $(SIM_SCRIPTS)/check_scan_selftest.sh $(SIM_WORK)/scan_selftest $(SIM_SLICE_NETLIST)
 
 check-reset-x:
 	RESET_X_DONT_CARE="$(SIM_RESET_X_DONT_CARE)" bash $(SIM_SCRIPTS)/check_reset_x.sh $(SIM_WORK)/reset_x rtl \
@@ -46,7 +49,7 @@ check-reset-x-selftest:
 	bash $(SIM_SCRIPTS)/check_reset_x_selftest.sh $(SIM_WORK)/reset_x_selftest
 
 check-latency:
-	LATENCY_BOUND=$(SIM_LATENCY_BOUND) bash $(SIM_SCRIPTS)/check_latency.sh $(SIM_WORK)/latency \
+	SIM_BUILD_JOBS=$(SIM_BUILD_JOBS) LATENCY_BOUND=$(SIM_LATENCY_BOUND) bash $(SIM_SCRIPTS)/check_latency.sh $(SIM_WORK)/latency \
 		$(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) $(SIM_WORK)/latency.txt
 
 check-latency-selftest:

@@ -7,6 +7,7 @@ import sys
 
 LINE = re.compile(r"^latency port (\d+), index slice 0-3 by vertex slice 0-3:((?: -?\d+)*)\s*$")
 FIGURE = re.compile(r"^FIGURE (latency_max_cycles|latency_spread_cycles) (-?\d+)\s*$")
+NUMBER = re.compile(r"\b(?=\w*\d)[0-9a-fA-FxXzZ]+\b")
 PORTS = 4
 SLICES = 4
 
@@ -23,7 +24,7 @@ def main():
     printed = {}
     problems = []
     verdict = None
-    failures = []
+    failures = {}
     with open(args.log) as stream:
         for line in stream:
             line = line.rstrip("\n")
@@ -48,8 +49,9 @@ def main():
                 printed[match.group(1)] = int(match.group(2))
             elif line.startswith("BENCH PASS") or line.startswith("BENCH FAIL"):
                 verdict = line
-            elif "CHECK FAILED" in line and len(failures) < 3:
-                failures.append(line.strip())
+            elif "CHECK FAILED" in line:
+                message = NUMBER.sub("#", line.split("CHECK FAILED", 1)[1].strip())
+                failures[message] = failures.get(message, 0) + 1
 
     for port in range(PORTS):
         if port not in figures:
@@ -77,7 +79,7 @@ def main():
     if values:
         lines.append(f"{len(values)} figures, lowest {min(values)}, highest {max(values)}, bound {args.bound}")
     lines.append(f"bench: {verdict or 'no verdict line'}")
-    lines += [f"bench: {failure}" for failure in failures]
+    lines += [f"bench: {count} x CHECK FAILED {message}" for message, count in sorted(failures.items())]
     lines.append("result: " + ("PASS" if not problems else "FAIL, " + "; ".join(problems)))
     with open(args.table, "w") as stream:
         stream.write("\n".join(lines) + "\n")
