@@ -1,7 +1,7 @@
 # pdi_top implementation, from the project root:
 #   make -f flow/pdi_top/Makefile place
 # Targets: views synth floorplan place report congestion check check-selftest
-#          cts grt route finish views-handoff clean
+#          cts grt route finish clock-pins views-handoff clean
 # A stage runs again when the content of its inputs changes.
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -44,7 +44,7 @@ PLACE_SETTINGS = $(call settings,PLACE_.*|POST_GLOBAL_PLACE_TCL|POST_DETAIL_PLAC
 CTS_SETTINGS = $(call settings,SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|CTS_.*|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|TOP_SDC)
 
 .PHONY: views synth floorplan place report congestion check check-selftest cts grt route finish \
-	views-handoff clean
+	clock-pins views-handoff clean
 
 views:
 	@if [ "$(SLICE_VIEWS)" = "$(WORK)/provisional" ]; then \
@@ -109,6 +109,16 @@ finish: route
 	@$(STAGE) finish $(RESULTS)/6_final.gds \
 	  $(STAMPS)/route $(TOP)/final_report.tcl $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS) -- \
 	  $(ORFS) do-finish do-gds
+
+# Clock slew and arrival at the slices' clock pins, each corner alone
+clock-pins: finish
+	@rm -f $(WORK)/clock_pins.txt
+	@for corner in slow typical fast; do \
+	  $(RUN) CORNERS=$$corner REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef \
+	    REPORT_FILE=$(WORK)/clock_pins.txt RUN_SCRIPT=$(TOP)/report_clock_pins.tcl \
+	    RUN_LOG_NAME_STEM=clock_pins_$$corner || exit 1; \
+	done
+	@cat $(WORK)/clock_pins.txt
 
 # Hand-off views of the routed top: timing views one session a corner, from
 # the extracted parasitics, and the abstract LEF
