@@ -63,15 +63,24 @@ set_input_delay {*}$core_outside -min 0 $l2_inputs
 set_output_delay {*}$core_outside -max 550 $l2_outputs
 set_output_delay {*}$core_outside -min 0 $l2_outputs
 
-# Scan chains 0 to 8
+# Scan chains 0 to 7
+# These ports are wired straight to the slices' scan pins, which keep only
+# 550 ps of each cycle for everything outside the slice. The channel wire
+# from the port to slice 3 takes up to 350 ps of that, so the chip gets 200.
+set slice_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set slice_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 200 $slice_scan_in
+set_input_delay {*}$core_outside -min 0 $slice_scan_in
+set_output_delay {*}$core_outside -max 200 $slice_scan_out
+set_output_delay {*}$core_outside -min 0 $slice_scan_out
+
+# Scan chain 8
 # The tester's registers sit outside like those of the L2 side, so the
-# chains of the core domain get the L2 port's budget.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_input_delay {*}$core_outside -max 550 $core_scan_in
-set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 550 $core_scan_out
-set_output_delay {*}$core_outside -min 0 $core_scan_out
+# top's own core chain gets the L2 port's budget.
+set_input_delay {*}$core_outside -max 550 [get_ports {scan_in[8]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$core_outside -max 550 [get_ports {scan_out[8]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[8]}]
 
 # Test controls
 # scan_en and test_mode serve the registers of both clocks; they are set up

@@ -36,8 +36,22 @@ stage = "layout"
 reason = "scan flops, chains and the clock gates' test enable are added by the flow after synthesis"
 
 # Drivers and loads of every port, and the budgets of the ports that the
-# specification gives none: scan in function at 550 ps each way, and every
-# port in shift at 2 ns of the 10 ns period.
+# specification gives none. Chains 0 to 7 run straight into the slices, whose
+# scan pins keep 550 ps outside in both modes, so the chip gets 200 ps of
+# them. The top's own chains get 550 ps in function, and every other port in
+# shift 2 ns of the 10 ns period.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
