@@ -39,6 +39,14 @@ set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through a clock gate whose test enable is held
+# at 1, which leaves every gated register of shift untimed. test_mode drives
+# nothing but those test enables, so it is left free here and both gate
+# states are timed.
+if {$::env(FLAT_MODE) eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
+
 # The top's constraints derate only its own SRAM master, so the slices' other
 # SRAM gets the 10% of the slice constraints here.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x28]
