@@ -67,3 +67,9 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "pdi_ahb_slave"
+text = ["default: begin"]
+reason = "the AHB slave's state register has six named codes of eight; the fabric reset loads IDLE and every arm loads a named code, so codes 6 and 7 can only be a power-up value before the first fabric reset edge"

@@ -1313,6 +1313,117 @@ module pdi_tb;
 
   // run: normals
 
+  // Blocks of the bench whose positions cancel to below 2^-126. Anchors and scales are small
+  // multiples of 2^-127, so every product and sum is exact and integers give the expected beats.
+  localparam logic [7:0] TINY_MESH = 8'hF4;
+  localparam logic [27:0] TINY_TAG = 28'h70;
+  localparam int TINY_WIDTH = 8;
+  localparam int TINY_VERTICES = 4;
+  localparam int TINY_RECORDS = 4;
+  localparam int TINY_DELTA_WIDTH = 3;
+
+  int tiny_anchor [3] = '{-2, 2, -2};
+  int tiny_scale [3] = '{3, -3, 2};
+  int tiny_codes [TINY_VERTICES][5] = '{'{1, 1, 1, 2047, 0}, '{2, 2, 2, -1024, 1500},
+                                        '{255, 255, 255, -2048, -2048}, '{0, 0, 0, 0, 0}};
+  int tiny_records [TINY_RECORDS][3] = '{'{0, 0, 0}, '{0, 1, 2}, '{3, -3, -1}, '{1, 1, 2}};
+  int tiny_first = 0;
+  int tiny_count = 0;
+
+  function automatic int magnitude(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // value * 2^exponent for |value| below 2^24, flushed to a zero of its sign below 2^-126
+  function automatic logic [31:0] exact_single(int value, int exponent);
+    int lead = 0;
+    if (value == 0) return 32'h0;
+    for (int k = 0; k < 24; k++) if (magnitude(value) >> k != 0) lead = k;
+    if (exponent + lead + 127 < 1) return {value < 0, 31'h0};
+    return {value < 0, 8'(exponent + lead + 127), 23'(magnitude(value) << (23 - lead))};
+  endfunction
+
+  function automatic logic [95:0] decode_normal(logic [11:0] code_x, logic [11:0] code_y);
+    int x = int'($signed(code_x));
+    int y = int'($signed(code_y));
+    int z;
+    if (x == -2048) x = -2047;
+    if (y == -2048) y = -2047;
+    z = 2047 - magnitude(x) - magnitude(y);
+    if (z < 0) begin
+      int folded_x = (x >= 0 ? 1 : -1) * (2047 - magnitude(y));
+      int folded_y = (y >= 0 ? 1 : -1) * (2047 - magnitude(x));
+      x = folded_x;
+      y = folded_y;
+    end
+    return {exact_single(z, -11), exact_single(y, -11), exact_single(x, -11)};
+  endfunction
+
+  function automatic logic [191:0] tiny_beat(int v);
+    logic [95:0] position;
+    for (int axis = 0; axis < 3; axis++)
+      position[32 * axis +: 32] = exact_single(tiny_anchor[axis] + tiny_codes[v][axis] * tiny_scale[axis], -127);
+    return {decode_normal(12'(tiny_codes[v][3]), 12'(tiny_codes[v][4])), position};
+  endfunction
+
+  function automatic logic [255:0] tiny_descriptor();
+    logic [255:0] descriptor = '0;
+    for (int axis = 0; axis < 3; axis++) begin
+      descriptor[32 * axis +: 32] = exact_single(tiny_anchor[axis], -127);
+      descriptor[32 * (axis + 3) +: 32] = exact_single(tiny_scale[axis], -127);
+    end
+    descriptor[196:192] = 5'(TINY_WIDTH);
+    return descriptor;
+  endfunction
+
+  // One vertex block in every slice and two index blocks naming them, added to the L2 image,
+  // and one hit for each record, added to the hit table after the pools.
+  task automatic build_tiny_blocks();
+    logic [35:0] vertex_blocks [4];
+
+    tiny_first = 0;
+    while (tiny_first < HIT_SIZE && hit_file[tiny_first][699:692] != 0) tiny_first++;
+    tiny_count = 0;
+
+    for (int s = 0; s < 4; s++) begin
+      logic [511:0] block = '0;
+      vertex_blocks[s] = {TINY_TAG, 6'd5, 2'(s)};
+      block[15:0] = 16'(TINY_VERTICES);
+      for (int v = 0; v < TINY_VERTICES; v++)
+        block[16 + 48 * v +: 48] = {12'(tiny_codes[v][4]), 12'(tiny_codes[v][3]), 8'(tiny_codes[v][2]),
+                                    8'(tiny_codes[v][1]), 8'(tiny_codes[v][0])};
+      if (l2_memory.exists(vertex_blocks[s])) fail($sformatf("bench: block %h is in tests/cases already", vertex_blocks[s]));
+      l2_memory[vertex_blocks[s]] = block;
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      logic [35:0] index_block = {TINY_TAG, 6'd6, 2'(k + 1)};
+      logic [511:0] block = '0;
+      for (int h = 0; h < 2; h++) begin
+        logic [255:0] half = '0;
+        half[35:0] = vertex_blocks[2 * k + h];
+        half[38:36] = 3'(TINY_DELTA_WIDTH - 1);
+        half[42:39] = 4'(TINY_RECORDS);
+        for (int r = 0; r < TINY_RECORDS; r++)
+          half[48 + 10 * r +: 10] = {3'(tiny_records[r][2]), 3'(tiny_records[r][1]), 4'(tiny_records[r][0])};
+        block[256 * h +: 256] = half;
+
+        for (int r = 0; r < TINY_RECORDS; r++) begin
+          logic [735:0] entry = '0;
+          entry[735:700] = vertex_blocks[2 * k + h];
+          entry[687:624] = {16'h0, TINY_MESH, 4'(8 * h + r), index_block};
+          for (int beat = 0; beat < 3; beat++)
+            entry[208 * beat +: 192] = tiny_beat(tiny_records[r][0] + (beat == 0 ? 0 : tiny_records[r][beat]));
+          if (tiny_first + tiny_count >= HIT_SIZE) fail("bench: hit table full");
+          else hit_file[tiny_first + tiny_count] = entry;
+          tiny_count++;
+        end
+      end
+      if (l2_memory.exists(index_block)) fail($sformatf("bench: block %h is in tests/cases already", index_block));
+      l2_memory[index_block] = block;
+    end
+  endtask
+
   task automatic run_normals();
     start_run();
     commit_set(SET_BASE);
@@ -1328,6 +1439,15 @@ module pdi_tb;
     for (int p = 0; p < PORTS; p++) port_gap[p] = 0;
     issue_pool(POOL_NORMALS, 2);
     issue_pool(POOL_VALUES, 2);
+    drain();
+
+    // sums below 2^-126 on every vertex slice, first missing and then resident
+    build_tiny_blocks();
+    commit_descriptor(TINY_MESH, tiny_descriptor());
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < tiny_count; n++) issue(n % PORTS, tiny_first + n);
+      drain();
+    end
     finish_traffic();
   endtask
 
@@ -1705,9 +1825,15 @@ module pdi_tb;
     // access and reset
     fab_step();
     if (!release_phase) begin
-      assert_at = fab_edge_time + FAB_PERIOD + offset + 0.13;
+      // Offsets below -2 would put the assertion before the iteration's first fabric edge,
+      // so the access starts two cycles later instead.
+      int lead = offset < -2 ? 2 : 0;
+      assert_at = fab_edge_time + (lead + 1) * FAB_PERIOD + offset + 0.13;
       fork
-        ahb_transfer(write, address, value, rdata, error);
+        begin
+          if (lead > 0) fab_wait(lead);
+          ahb_transfer(write, address, value, rdata, error);
+        end
         begin
           #(assert_at - $realtime);
           reset_pulse(core_kind, MIN_RESET + 0.05 * (iteration % 7));
@@ -1811,7 +1937,7 @@ module pdi_tb;
 
     for (int kind = 0; kind < 2; kind++) begin
       for (int phase = 0; phase < 2; phase++) begin
-        for (int offset = phase ? -6 : -2; offset <= (phase ? 24 : 28); offset++) begin
+        for (int offset = phase ? -6 : -5; offset <= (phase ? 24 : 28); offset++) begin
           int op = (offset + 8 + 2 * phase + kind) % 5;
           if (kind == 1 && phase == 1 && op == 2) op = 0;
           sweep_iteration(kind == 1, phase == 1, offset, op, iteration);

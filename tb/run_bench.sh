@@ -23,7 +23,7 @@ if [ "${1:-}" = "--list" ]; then
   exit 0
 fi
 
-BUILD=build/tb
+BUILD="${BENCH_BUILD:-build/tb}"
 mkdir -p "$BUILD"
 FILES=(rtl/common/pdi_pkg.sv)
 for file in rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv rtl/macro_models/*.sv tb/*.sv; do
