@@ -126,7 +126,7 @@ core_rst_n     in    1       synchronous reset from the bend, registered once mo
 scan_en        in    1       scan shift enable
 test_mode      in    1       test mode
 scan_in        in    2       scan chain inputs
-scan_out       out   2       scan chain outputs
+scan_out       out   2       scan chain outputs, 0 in the RTL, the last flop once stitched
 req_valid      in    1       hit for an index lookup
 req_port       in    2       port that took the hit
 req_hit        in    64      hit record

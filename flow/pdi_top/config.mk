@@ -88,7 +88,7 @@ export SCAN_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
 
 # Placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 
 # Clock tree and repair

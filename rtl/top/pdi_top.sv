@@ -82,6 +82,7 @@ module pdi_top (
   logic [3:0][2:0]       ret_err;
   beat_t [3:0]           ret_data;
   logic                  inval;
+  logic [7:0]            slice_scan_out;
 
   // ingress and request crossbar
   logic [3:0]            head_valid;
@@ -265,7 +266,7 @@ module pdi_top (
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[1:0]),
-    .scan_out      (scan_out[1:0]),
+    .scan_out      (slice_scan_out[1:0]),
     .req_valid     (req_valid[0]),
     .req_port      (req_port[0]),
     .req_hit       (req_hit[0]),
@@ -297,7 +298,7 @@ module pdi_top (
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[3:2]),
-    .scan_out      (scan_out[3:2]),
+    .scan_out      (slice_scan_out[3:2]),
     .req_valid     (req_valid[1]),
     .req_port      (req_port[1]),
     .req_hit       (req_hit[1]),
@@ -329,7 +330,7 @@ module pdi_top (
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[5:4]),
-    .scan_out      (scan_out[5:4]),
+    .scan_out      (slice_scan_out[5:4]),
     .req_valid     (req_valid[2]),
     .req_port      (req_port[2]),
     .req_hit       (req_hit[2]),
@@ -361,7 +362,7 @@ module pdi_top (
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in[7:6]),
-    .scan_out      (scan_out[7:6]),
+    .scan_out      (slice_scan_out[7:6]),
     .req_valid     (req_valid[3]),
     .req_port      (req_port[3]),
     .req_hit       (req_hit[3]),
@@ -387,8 +388,11 @@ module pdi_top (
     .inval         (inval)
   );
 
-  // Chains 8 and 9 run through the top's own registers and are stitched in
-  // the flow, so they read 0 here.
+  // Chain outputs
+  // A stitched slice chain ends on a flop, so its output is held at 0 here
+  // outside test mode. Chains 8 and 9 run through the top's own registers and
+  // are stitched and gated in the flow, so they read 0 here.
+  assign scan_out[7:0] = test_mode ? slice_scan_out : 8'h00;
   assign scan_out[9:8] = 2'b00;
 
 endmodule
