@@ -49,6 +49,13 @@ scan_in               in    10     both         scan chain inputs
 scan_out              out   10     both         scan chain outputs
 ===================== ===== ====== ============ ===========================================
 
+The data outputs ``vtxp_beat``, ``vtxp_data``, ``l2_req_addr``, ``l2_req_id``
+and ``ahb_hrdata`` carry a defined value only in a cycle in which their valid
+(``vtxp_valid`` of the port, ``l2_req_valid``, or the data phase of an AHB read)
+is high. In other cycles, and from reset until their first transfer, they can
+hold any value, unknown in simulation included. Every other output has a known
+value from the first edge after each reset has acted.
+
 Scan chains 0 to 7 run through the slices (two a slice, chain 2k and 2k+1 in
 slice k), chain 8 through the core registers of the top and chain 9 through the
 fabric registers. In function ``scan_en`` and ``test_mode`` are held at 0 and

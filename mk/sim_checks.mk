@@ -12,8 +12,8 @@ SIM_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 SIM_SLICE_PLACED_ODB ?= $(SLICE_RESULTS)/3_place.odb
 SIM_TOP_PLACED_ODB ?= $(TOP_RESULTS)/3_place.odb
 
-# The documents declare no other bus don't-care while its valid is low.
-SIM_RESET_X_DONT_CARE ?= ahb_hrdata
+# Outputs that the interface leaves undefined while their valid is low
+SIM_RESET_X_DONT_CARE ?= vtxp_beat vtxp_data l2_req_addr l2_req_id ahb_hrdata
 SIM_RESET_X_GATES ?= 1
 
 # The specification's bound

@@ -7,7 +7,7 @@ out="$1"
 rtl="$2"
 slice_netlist="${3:-}"
 top_netlist="${4:-}"
-dont_care="${RESET_X_DONT_CARE-ahb_hrdata}"
+dont_care="${RESET_X_DONT_CARE-vtxp_beat vtxp_data l2_req_addr l2_req_id ahb_hrdata}"
 mkdir -p "$out"
 
 for tool in yosys iverilog vvp python3; do
