@@ -38,3 +38,49 @@ input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Constant outputs
+# A decoded normal component is a multiple of 2^-11 no larger than 1, so its
+# FP32 value has at most 12 significant bits and the low 12 fraction bits of
+# every normal in a beat are 0 (interface, section Normals).
+[[allow]]
+what = "constant_output"
+names = [
+  "ret_data[96]",
+  "ret_data[97]",
+  "ret_data[98]",
+  "ret_data[99]",
+  "ret_data[100]",
+  "ret_data[101]",
+  "ret_data[102]",
+  "ret_data[103]",
+  "ret_data[104]",
+  "ret_data[105]",
+  "ret_data[106]",
+  "ret_data[107]",
+  "ret_data[128]",
+  "ret_data[129]",
+  "ret_data[130]",
+  "ret_data[131]",
+  "ret_data[132]",
+  "ret_data[133]",
+  "ret_data[134]",
+  "ret_data[135]",
+  "ret_data[136]",
+  "ret_data[137]",
+  "ret_data[138]",
+  "ret_data[139]",
+  "ret_data[160]",
+  "ret_data[161]",
+  "ret_data[162]",
+  "ret_data[163]",
+  "ret_data[164]",
+  "ret_data[165]",
+  "ret_data[166]",
+  "ret_data[167]",
+  "ret_data[168]",
+  "ret_data[169]",
+  "ret_data[170]",
+  "ret_data[171]"
+]
+reason = "the low 12 fraction bits of the three normal components in a beat are always 0"

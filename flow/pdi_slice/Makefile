@@ -38,7 +38,7 @@ GRT_SETTINGS = $(call settings,ROUTING_LAYER_ADJUSTMENT|.*ROUTING_LAYER|GLOBAL_R
 ROUTE_SETTINGS = $(call settings,DETAILED_ROUTE_.*|SKIP_ANTENNA_.*|FILL_CELLS)
 FINISH_SETTINGS = $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*)
 
-.PHONY: synth size floorplan global-place place cts grt route finish views abstract abstract-gp \
+.PHONY: synth size floorplan global-place place cts grt route finish eco eco-run views abstract abstract-gp \
 	write-abstract report check ci \
 	ci-checks ci-selftest check-selftest clean
 
@@ -89,6 +89,21 @@ finish: route
 	@$(STAGE) finish $(RESULTS)/6_final.gds \
 	  $(STAMPS)/route $(FINISH_SETTINGS) -- \
 	  $(ORFS) do-finish do-gds
+
+# ECO on the routed slice: repair with extracted parasitics, incremental
+# route, then the flow's final report and GDS in the variant eco
+ECO_RESULTS := $(WORK)/results/asap7/pdi_slice/eco
+eco: finish
+	@$(STAGE) eco $(ECO_RESULTS)/6_final.gds \
+	  $(STAMPS)/finish $(COMMON)/eco.tcl -- \
+	  $(MAKE) --no-print-directory -f $(SLICE)/Makefile eco-run
+
+eco-run:
+	@mkdir -p $(ECO_RESULTS)
+	@$(RUN) ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
+	  ECO_SDC=$(ROOT)/sdc/pdi_slice.sdc ECO_RESULTS=$(ECO_RESULTS) \
+	  RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=eco
+	@$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views of the routed slice: timing views one session a corner,
 # written from the extracted parasitics, and the abstract LEF.

@@ -63,6 +63,13 @@ foreach entry $::ram_clock_pins {
 # now, so the SDC is read again before timing repair.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
+
+# test_mode through the chain output gates
+# Sign-off holds test_mode at 0 in func and at 1 in shift, and it changes only
+# between tests, so its paths through the gates to scan_out never carry a
+# transition. The flow leaves it free for hold repair, where the fabric-side
+# gate would be timed against the one-period crossing bound.
+set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
 estimate_parasitics -placement
 repair_timing_helper
 source $::env(TOP_FLOW)/align_repeaters.tcl
