@@ -72,4 +72,4 @@ load_ff = 10
 [[coverage.exclude]]
 module = "pdi_ahb_slave"
 text = ["default: begin"]
-reason = "the AHB slave's state register has six named codes of eight; the fabric reset loads IDLE and every arm loads a named code, so codes 6 and 7 can only be a power-up value before the first fabric reset edge"
+reason = "The state register of the AHB slave has six named codes of eight. The fabric reset loads IDLE and every arm loads a named code, so codes 6 and 7 can only be a power-up value before the first fabric reset edge."
