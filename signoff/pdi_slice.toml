@@ -2,10 +2,14 @@ include = "signoff/pdi_slice.limits.toml"
 design = "designs/pdi_slice.json"
 patience = 2
 
+# The flow variant: base, or eco for the database after the ECO stage
+[vars]
+variant = "base"
+
 [files]
 synth = "build/pdi_slice/results/asap7/pdi_slice/base/1_2_yosys.v"
-odb = "build/pdi_slice/results/asap7/pdi_slice/base/6_final.odb"
-gds = "build/pdi_slice/results/asap7/pdi_slice/base/6_final.gds"
+odb = "build/pdi_slice/results/asap7/pdi_slice/$variant/6_final.odb"
+gds = "build/pdi_slice/results/asap7/pdi_slice/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

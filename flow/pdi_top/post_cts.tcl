@@ -71,7 +71,10 @@ source $::env(TOP_SDC)
 # gate would be timed against the one-period crossing bound.
 set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
 estimate_parasitics -placement
-repair_timing_helper
+# The scan chains cross between branches of the tree, and their hold repair
+# needed more than the default cap of buffers (RSZ-0060 at 6,074 in
+# top-cts-2); the top's rows are only 11% full.
+repair_timing_helper -max_buffer_percent 60
 source $::env(TOP_FLOW)/align_repeaters.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 # Placed pdi_top: slack per corner, worst paths by unit, cells and utilization
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [file tail $::env(REPORT_ODB)] 3_place.sdc
+load_design [file tail $::env(REPORT_ODB)] [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : "3_place.sdc"}]
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
