@@ -26,10 +26,11 @@ unit:
 bench:
 	bash tb/run_bench.sh
 
-# Sign-off of the sources: lock, design description and bench
+# Sign-off of the sources: lock, design description, bench and, from the RTL
+# freeze on, coverage
 function:
-	signoff run signoff/pdi_slice.toml --only lock,design,bench -j $(JOBS) --out build/signoff/function_slice
-	signoff run signoff/pdi_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/function_top
+	signoff run signoff/pdi_slice.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/function_slice
+	signoff run signoff/pdi_top.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/function_top
 
 # Both levels run even when the first fails, and either failure fails the target.
 mutants:

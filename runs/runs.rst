@@ -24,6 +24,17 @@ bench-1             pdi_top     RTL bench    --        --         --       --   
 mutants-1           pdi_top     RTL mutants  --        --         --       --    --           bench_first.rst
 mutants-2           pdi_top     RTL mutants  --        --         --       --    --           bench_first.rst
 mutants-slice-1     pdi_slice   RTL mutants  --        --         --       --    --           bench_first.rst
+top-place-3         pdi_top     placed       -492.7    -554.7     -28.7    1,848 3,578        top_route.rst
+slice-cts-2         pdi_slice   clock tree   +1.3      0.0        +14.8    --    7,051        slice_route.rst
+slice-route-1       pdi_slice   routed       -15.5     -430.6     0        0     7,074        slice_route.rst
+signoff-slice-1     pdi_slice   sign-off     +5.2      0.0        +5.0     --    7,074        slice_route.rst
+signoff-slice-2     pdi_slice   sign-off     +5.2      0.0        +5.0     --    7,074        slice_route.rst
+slice-eco-1         pdi_slice   ECO, failed  --        --         --       --    --           slice_route.rst
+coverage-1          both        RTL coverage --        --         --       --    --           coverage_first.rst
+coverage-2          both        RTL coverage --        --         --       --    --           coverage_first.rst
+top-cts-2           pdi_top     clock tree,  --        --         -105.5   --    --           top_route.rst
+                                failed
+top-cts-3           pdi_top     clock tree   -449.2    --         -15.1    4,798 --           top_route.rst
 =================== =========== ============ ========= ========== ======== ===== ============ =================================
 
 The DRC column is left out until a run routes.
