@@ -1,0 +1,67 @@
+Top clock tree, routing and first sign-off
+==========================================
+
+Runs ``top-place-3``, ``top-cts-2``, ``top-cts-3``, ``top-route-1`` and
+``signoff-top-1``, made with ``make -f flow/pdi_top/Makefile finish`` at four
+threads (six for detailed routing) on the slice views of ``slice-route-1``,
+then ``signoff run signoff/pdi_top.toml``.
+
+Wires over the slices
+---------------------
+
+``top-grt-1`` had left 431,149 of overflow with FastRoute, nearly all of it on
+M3 over the slices and with M7 at 2% use. The router assigns the long vertical
+wires to layers after a two-dimensional route and put them on layers that the
+slices block. CUGR (``global_route -use_cugr``) keeps them on M7. On the placed
+top of ``top-place-2`` it left 6,126, with its worst spot in the channel under
+slice 2.
+
+Counting the route guides (``scripts/guide_channels.py``) showed where the
+rest came from: 18,760 um of horizontal M4 and M6 in that 11.88 um channel
+belonged to nets named ``net*``, the repeaters that the placement repair put
+anywhere along the channel. Each needs a jog from its M7 track to the cell and
+back. ``flow/pdi_top/align_repeaters.tcl`` now moves every channel cell to the
+x of the slice pin that its chain of repeaters serves, after each repair, and
+the legalizer takes it from there. The jogs then happen in the bend.
+
+The table gives the overflow and the horizontal M4 and M6 guide length in the
+channels under slices 1, 2 and 3, in um.
+
+======================= ======== ========== ========== ==========
+run                     overflow slice 1    slice 2    slice 3
+======================= ======== ========== ========== ==========
+CUGR on top-place-2     6,126    25,116     23,827     8,412
+aligned, same placement 2,685    24,066     10,263     1,939
+top-place-3 (flow)      1,848    23,728     9,401      1,826
+top-cts-3 (flow)        4,798    25,805     12,614     3,014
+======================= ======== ========== ========== ==========
+
+No guide lies more than 1.2 um inside a slice on M1 to M6 in any of them, so
+every wire over a slice is on M7 (review finding 14). The clock tree and its
+5,411 hold buffers took the overflow from 1,848 back to 4,798, most of it at
+the inner corner of the L where hit ports 0 and 1 enter and the bend meets the
+channel under slice 1.
+
+Clock tree
+----------
+
+The slice views of ``slice-route-1`` give an insertion of 195 to 294 ps at SS
+and 120 to 203 ps at FF at each slice's clock pin, and the tree builder
+balanced the top's registers to them with 113 delay buffers. ``top-cts-2``
+stopped in hold repair when the buffer cap was reached (RSZ-0060, 6,074 hold
+buffers, hold still 105 ps short on scan inputs). The cap was raised, and
+``top-cts-3`` finished with 5,411 hold buffers.
+
+The tree is far from balanced. A session on ``4_cts.odb`` with placement
+parasitics reads 493 ps of clock latency at one flop of the L2 port and 638 ps
+at its neighbour in the scan chain at FF, and hold is 98 ps short on that scan
+input. The top's registers sit on branches that the builder delayed to match
+the slices, and the branches differ by up to 145 ps.
+
+Setup after the tree is 449 ps short at SS. The worst 87 endpoints are scan
+enables of the AHB slave and the fabric reset synchronizer, which the flow
+times from ``scan_en`` at the core period against the one-period crossing
+bound. Sign-off holds ``scan_en`` at 0 in func, so those are not paths of
+either mode. Of the paths that are, ``l2_req_ready`` into a clock gate's enable
+in the L2 port is 147 ps short, and the descriptor queues into the table's
+address 18 ps.
