@@ -73,21 +73,26 @@ Findings of the plan review
      - serious
      - The channels hold the clock buffers and repeaters for the slice above.
      - sign-off ``clocks`` at the top, and the clock slew at every slice clock
-       pin in the run record (not yet run)
+       pin (``make -f flow/pdi_top/Makefile clock-pins``), both in
+       runs/top_route.rst
    * - 7
      - The slice did not fit 110 x 95 um at 54%, because 26,000 cells at
        0.10 um2 each leave no room for the 4,000 scan flops.
      - serious
      - The slice is sized from 0.14 um2 a cell, about 112 x 110 um.
      - runs ``slice-synth-1`` and ``slice-place-2``: the slice came out at
-       43,742 cells, so it is 112 x 157.7 um at 53.8%
+       43,742 cells, so it is 112 x 157.7 um at 53.8%; ``make
+       check-utilization`` on ``slice-route-1``: 53.84% placed, 59.22% routed
+       with 8,674 hold buffers
    * - 8
      - The static drop split (2% top, 1% slice) was the wrong way round for a
        block fed from bumps 50 um apart.
      - serious
      - 0.5% inside a slice and 2.5% in the top, bumps about 40 um apart per
        rail.
-     - sign-off ``ir`` at both levels (not yet run)
+     - sign-off ``ir`` at both levels: ``signoff-slice-2`` reads 1.28%
+       against 0.5% at the west tag SRAM (open, signoff/pending); the top in
+       ``signoff-top-1``
    * - 9
      - A register behind a clock gate whose enable is low during reset never
        takes its reset value.
@@ -131,7 +136,11 @@ Findings of the plan review
      - minor
      - Slices 1, 2 and 3 are all R0, and the nets of slices 2 and 3 take
        alternate M7 tracks over slice 1.
-     - global-route overflow map over slice 1 and the channels (not yet run)
+     - route guides of ``top-place-3`` and ``top-cts-3``
+       (``scripts/guide_channels.py``): no guide on M1 to M6 inside a slice,
+       so every wire over a slice is on M7; the channel under slice 2 carries
+       9,401 um of horizontal M4 and M6 once the channel repeaters are
+       aligned under their pins (runs/top_route.rst)
 
 Findings of the specification work
 ----------------------------------
