@@ -33,6 +33,19 @@ class Level:
                     for position, bit in enumerate(bits):
                         self.driver[bit] = (cell, name, pin, position, len(bits), pins)
 
+    def from_port(self, net, port):
+        """Whether net is the port itself or a buffered copy of it."""
+        for _ in range(8):
+            if net == port:
+                return True
+            if net not in self.driver:
+                return False
+            cell, _, _, _, _, pins = self.driver[net]
+            if not (cell == "assign" or cell.startswith("BUF")):
+                return False
+            net = pins["A"][0]
+        return False
+
     def trace(self, index):
         """Length, parity and flop names of chain index, from scan_out back to scan_in."""
         net = f"scan_out[{index}]"
@@ -54,6 +67,11 @@ class Level:
             elif cell.startswith("INV"):
                 parity ^= 1
                 net = pins["A"][0]
+            # chain output gate, an AND2 with test_mode
+            elif cell.startswith("AND2") and self.from_port(pins["B"][0], "test_mode"):
+                net = pins["A"][0]
+            elif cell.startswith("AND2") and self.from_port(pins["A"][0], "test_mode"):
+                net = pins["B"][0]
             elif cell.startswith(SCAN_FLOP) and pin == "QN":
                 length += 1
                 parity ^= 1
