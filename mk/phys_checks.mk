@@ -62,6 +62,9 @@ phys-placed-views:
 # One flat session for each mode and corner
 phys_mode = $(word 1,$(subst _, ,$(1)))
 phys_corner = $(word 2,$(subst _, ,$(1)))
+# Sign-off names its parasitics after the corner: SS for slow, FF for fast
+PHYS_SPEF_slow = SS
+PHYS_SPEF_fast = FF
 $(PHYS_FLAT)/%/figures.txt: $(PHYS_SCRIPTS)/flat_session.tcl $(wildcard sdc/*.sdc) \
 		$(wildcard $(PHYS_TOP_OUT)/layout/final.v $(PHYS_SLICE_OUT)/layout/final.v \
 		$(PHYS_TOP_OUT)/parasitics/*.spef $(PHYS_SLICE_OUT)/parasitics/*.spef)
@@ -70,8 +73,8 @@ $(PHYS_FLAT)/%/figures.txt: $(PHYS_SCRIPTS)/flat_session.tcl $(wildcard sdc/*.sd
 	@FLAT_MODE=$(call phys_mode,$*) FLAT_CORNER=$(call phys_corner,$*) \
 	  FLAT_SDC=$(PHYS_SDC_$(call phys_mode,$*)) FLAT_LIBS="$(PHYS_LIBS_$(call phys_corner,$*))" \
 	  FLAT_TOP_NETLIST=$(PHYS_TOP_OUT)/layout/final.v FLAT_SLICE_NETLIST=$(PHYS_SLICE_OUT)/layout/final.v \
-	  FLAT_TOP_SPEF=$(PHYS_TOP_OUT)/parasitics/$(call phys_corner,$*).spef \
-	  FLAT_SLICE_SPEF=$(PHYS_SLICE_OUT)/parasitics/$(call phys_corner,$*).spef \
+	  FLAT_TOP_SPEF=$(PHYS_TOP_OUT)/parasitics/$(PHYS_SPEF_$(call phys_corner,$*)).spef \
+	  FLAT_SLICE_SPEF=$(PHYS_SLICE_OUT)/parasitics/$(PHYS_SPEF_$(call phys_corner,$*)).spef \
 	  FLAT_SLICES="$(PHYS_SLICES)" FLAT_OUT=$(@D) \
 	  $(PHYS_STA) $(PHYS_SCRIPTS)/flat_session.tcl > $(@D)/session.log 2>&1
 

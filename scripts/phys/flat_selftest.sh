@@ -15,8 +15,8 @@ scripts=$root/scripts/phys
 pin='u_slice1:cmd_data[132]'
 mkdir -p "$work"
 
-for file in "$top_out/layout/final.v" "$top_out/parasitics/slow.spef" \
-  "$slice_out/layout/final.v" "$slice_out/parasitics/slow.spef"; do
+for file in "$top_out/layout/final.v" "$top_out/parasitics/SS.spef" \
+  "$slice_out/layout/final.v" "$slice_out/parasitics/SS.spef"; do
   if [[ ! -f $file ]]; then
     echo "CHECK $check-selftest FAIL cannot run: $file is missing"
     exit 1
@@ -28,11 +28,11 @@ session() {
   local dir=$work/${fault}_net
   rm -rf "$dir"
   mkdir -p "$dir"
-  tclsh "$scripts/spef_fault.tcl" "$fault" "$pin" "$top_out/parasitics/slow.spef" "$dir/top.spef" >"$dir/fault.log" 2>&1 ||
+  tclsh "$scripts/spef_fault.tcl" "$fault" "$pin" "$top_out/parasitics/SS.spef" "$dir/top.spef" >"$dir/fault.log" 2>&1 ||
     return 1
   FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$root/sdc/pdi_top.sdc FLAT_LIBS="$libs" \
     FLAT_TOP_NETLIST=$top_out/layout/final.v FLAT_SLICE_NETLIST=$slice_out/layout/final.v \
-    FLAT_TOP_SPEF=$dir/top.spef FLAT_SLICE_SPEF=$slice_out/parasitics/slow.spef \
+    FLAT_TOP_SPEF=$dir/top.spef FLAT_SLICE_SPEF=$slice_out/parasitics/SS.spef \
     FLAT_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" FLAT_OUT=$dir \
     sta -no_init -no_splash -threads 1 -exit "$scripts/flat_session.tcl" >"$dir/session.log" 2>&1
 }

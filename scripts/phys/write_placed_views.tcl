@@ -39,6 +39,6 @@ if {[llength [get_nets -quiet clknet*]]} {
 }
 
 # ASAP7 has one set of wire models, so both corners get the same parasitics.
-estimate_parasitics -placement -spef_file $::env(VIEW_OUT)/parasitics/slow.spef
-file copy -force $::env(VIEW_OUT)/parasitics/slow.spef $::env(VIEW_OUT)/parasitics/fast.spef
+estimate_parasitics -placement -spef_file $::env(VIEW_OUT)/parasitics/SS.spef
+file copy -force $::env(VIEW_OUT)/parasitics/SS.spef $::env(VIEW_OUT)/parasitics/FF.spef
 puts "write_placed_views: [$block getName] from $::env(VIEW_ODB) to $::env(VIEW_OUT)"
