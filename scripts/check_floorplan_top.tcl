@@ -87,6 +87,20 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
+# The AND2 that holds a slice's chain output at 0 outside test mode stands
+# under the slice's pins like a repeater.
+proc is_chain_gate {inst} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [port_behind [$iterm getNet]] eq "test_mode"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Top port that a net comes from, through repeaters
 proc port_behind {net} {
   for {set hop 0} {$hop < 20 && $net ne "NULL"} {incr hop} {
@@ -168,7 +182,7 @@ proc reaches_port {net port} {
       }
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [is_repeater $inst]} {
+        if {![$iterm isOutputSignal] && ([is_repeater $inst] || [is_chain_gate $inst])} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend next [$out getNet]
@@ -328,7 +342,8 @@ foreach inst [$block getInsts] {
     }
     if {!$in_channel} {
       lappend in_leg [$inst getName]
-    } elseif {$in_channel == 2 && ![is_repeater $inst] && ![string match TAPCELL* [$master getName]] \
+    } elseif {$in_channel == 2 && ![is_repeater $inst] && ![is_chain_gate $inst] \
+      && ![string match TAPCELL* [$master getName]] \
       && ![$master isFiller]} {
       lappend channel_logic "[$inst getName] ([$master getName])"
     }
@@ -506,8 +521,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [odb::dbWire_getShapes $wire] {
-      set layer [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         lappend high_wires [$net getName]
         break
