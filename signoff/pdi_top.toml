@@ -228,3 +228,40 @@ names = [
   "vtxp_data[795]"
 ]
 reason = "the low 12 fraction bits of the three normal components in a beat are always 0"
+
+# Unread inputs
+# The slave tells IDLE and BUSY from NONSEQ and SEQ by htrans[1] alone, and
+# treats NONSEQ and SEQ alike (interface, section AHB-Lite slave).
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells an active transfer; NONSEQ and SEQ are served alike"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req", "u_csr.ack"]
+reason = "request and acknowledge of the AHB handshake, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_resets.u_fab_sync.meta"]
+reason = "the fabric reset pin, asserted asynchronously and released through the fabric domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_resets.u_core_sync.meta", "u_resets.u_fab_core_sync.meta"]
+reason = "the core reset pin, released through the core domain's synchronizer and seen by the fabric side through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.rdata_hold"]
+to = ["u_ahb_slave.hrdata"]
+reason = "read data held in the core domain from before the acknowledge rises until the handshake ends; the slave loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.wdata_hold", "u_ahb_slave.word_hold", "u_ahb_slave.write_hold"]
+reason = "address, write flag and write data held in the fabric domain from before the request rises until the handshake ends; the core side acts on the synchronized request"

@@ -12,11 +12,11 @@ set_propagated_clock [all_clocks]
 
 set corner $::env(CORNERS)
 set out [open $::env(REPORT_FILE) a]
-foreach pin [lsort [get_full_name [get_pins -hierarchical u_slice*/core_clk]]] {
-  set slew_rise [get_property [get_pins $pin] slew_max_rise]
-  set slew_fall [get_property [get_pins $pin] slew_max_fall]
-  set arrival [get_property [get_pins $pin] arrival_max_rise]
+foreach pin [get_pins u_slice*/core_clk] {
+  set slew_rise [get_property $pin slew_max_rise]
+  set slew_fall [get_property $pin slew_max_fall]
+  set arrival [get_property $pin arrival_max_rise]
   puts $out [format "%-8s %-18s slew rise %6.1f fall %6.1f ps  arrival %6.1f ps" \
-    $corner $pin $slew_rise $slew_fall $arrival]
+    $corner [get_full_name $pin] $slew_rise $slew_fall $arrival]
 }
 close $out

@@ -4,8 +4,8 @@
 import argparse
 import sys
 
-CONTROL = ["hitp_ready", "vtxp_valid", "vtxp_beat", "l2_req_valid", "ahb_hreadyout", "ahb_hresp", "scan_out"]
-DATA = ["vtxp_data", "l2_req_addr", "l2_req_id", "ahb_hrdata"]
+CONTROL = ["hitp_ready", "vtxp_valid", "l2_req_valid", "ahb_hreadyout", "ahb_hresp", "scan_out"]
+DATA = ["vtxp_beat", "vtxp_data", "l2_req_addr", "l2_req_id", "ahb_hrdata"]
 
 
 def main():
