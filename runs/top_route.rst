@@ -65,3 +65,42 @@ bound. Sign-off holds ``scan_en`` at 0 in func, so those are not paths of
 either mode. Of the paths that are, ``l2_req_ready`` into a clock gate's enable
 in the L2 port is 147 ps short, and the descriptor queues into the table's
 address 18 ps.
+
+Routing
+-------
+
+Detailed routing of ``top-route-1`` took 77 minutes at six threads and seven
+iterations to reach no violation::
+
+    9789  1267  845  38  5  5  0
+
+The route stage runs without incremental repair, so that the repeaters stay
+aligned under the slice pins. The final report then lost ``6_final.def`` to a
+fault of the stock script, which deletes every obstruction before writing the
+DEF and stops at the system obstructions that the L-shaped die puts over the
+notch (ODB-1111). ``flow/pdi_top/final_report.tcl`` keeps those.
+
+Clock at the slice pins
+-----------------------
+
+``make -f flow/pdi_top/Makefile clock-pins`` reads the routed top with its
+extracted parasitics, one corner a session (review finding 6)::
+
+    corner   pin                 slew (ps)   arrival (ps)
+    slow     u_slice0/core_clk     40          422
+    slow     u_slice1/core_clk     24          429
+    slow     u_slice2/core_clk    333          559
+    slow     u_slice3/core_clk    176          500
+    typical  u_slice0/core_clk     35          325
+    typical  u_slice1/core_clk     18          330
+    typical  u_slice2/core_clk    322          477
+    typical  u_slice3/core_clk    162          420
+    fast     u_slice2/core_clk    319          431
+    fast     u_slice3/core_clk    157          375
+
+Slices 0 and 1 are well inside the 60 ps limit. The tree builder drove slices
+2 and 3 from buffers in the bend over the whole M7 wire, which is exactly the
+case of review finding 6, and their pins see 322 and 162 ps at typical. The
+fix is a clock buffer of our own in each channel under the slice's clock pin,
+placed before the tree is built, as the plan asks. It was not made in this
+pass.

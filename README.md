@@ -6,63 +6,82 @@ reference into the primitive's three vertices, as FP32 positions and normals,
 before shader launch. The top level `pdi_top` is an L-shaped partition around
 four hardened decode slices `pdi_slice`, with 18 SRAM macros in all.
 
-![pdi_top placed, run top-place-2](doc/images/pdi_top_placed.png)
+![pdi_top routed, run top-route-1](doc/images/pdi_top_routed.png)
 
-The placed top (run `top-place-2`): three slices on the long leg, slice 0
-mirrored on the short leg, the descriptor table and crossbars at the bend.
+The routed top (run `top-route-1`): slices 1 to 3 on the long leg, with the
+wires of slices 2 and 3 on M7 over the slices below them, slice 0 mirrored on
+the short leg, and the descriptor table and crossbars at the bend. The routed
+slice is in [doc/images/pdi_slice_routed.png](doc/images/pdi_slice_routed.png).
+
+The design is **not signed off**. Both levels reach GDS and `signoff` has
+judged every check on both; the misses stand in
+[signoff/pending](signoff/pending) with their figures.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, blocks resident | >= 1000 primitives per 1000 cycles | 1000 | bench `workload` |
-| latency, hit to first beat | <= 24 cycles | 24 | bench `latency` |
-| latency spread over port and slice pairs | 0 | 0 | bench `latency` |
-| slice setup at SS, placed | WNS >= -50 ps | -3.8 ps | `slice-place-2` |
-| top setup at SS, placed | WNS >= -50 ps | +11.8 ps | `top-place-2` |
-| slice utilization | 54% | 53.8% | `slice-place-2` |
-| SLVT share | <= 32% per level | slice 0.8% | `slice-place-2` |
-| slice cells (estimate) | about 26,000 | 43,742 | `slice-place-2` |
-| top cells (estimate) | about 16,000 | 23,261 | `top-place-2` |
-| mutants of pdi_top, all modules | >= 85% of 30 | 93.3% (28) | `mutants-2` |
-| mutants of pdi_top, control | >= 70% of 20 | 85% (17) | `mutants-2` |
-| mutants of pdi_slice, all and control | >= 85%, >= 70% | passed, 3 survivors | `mutants-slice-1` |
+| latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` |
+| latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 pairs | `make check-latency` |
+| slice setup, SS, extracted | >= 0 | +5.2 ps | `signoff-slice-2` |
+| slice hold, FF, extracted | >= 0 | +5.0 ps | `signoff-slice-2` |
+| top setup, SS, extracted | >= 0 | -366 ps (23 endpoints, into slice 3) | `signoff-top-1` |
+| top hold, FF, extracted | >= 0 | -26.8 ps (19 endpoints, scan inputs) | `signoff-top-1` |
+| flat timing, both levels | >= 0 | setup -402.3 ps at SS, hold -27.7 ps at FF (both modes) | `make check-flat-timing` |
+| slice port budgets, four contexts | 550 ps outside the slice | slices 0 and 1 within the late budget (9.6 ps spare), slices 2 and 3 up to 576 ps over; early side up to 219 ps short | `make check-port-budgets` |
+| clock slew at the slice clock pins, typical | <= 60 ps | 18 to 35 ps at slices 0 and 1, 160 ps at slice 3, 322 ps at slice 2 | `make -f flow/pdi_top/Makefile clock-pins` |
+| static drop, slice | <= 0.5% | 1.28% | `signoff-slice-2` |
+| static drop, top | <= 2.5% | 4.00% (VDD), 3.44% (VSS), bumps every 40 um per rail | `signoff-top-1` |
+| SLVT share | <= 32% per level | slice 1.3%, top 0.8% | `make check-slvt` |
+| slice utilization | 54% | 53.84% placed, 59.22% routed | `make check-utilization` |
+| channels between slices | <= 12 um | 11.88 um | `make check-channels` |
+| scan shift through every chain | all chains | 12 chains pass (2 slice, 10 top) | `make check-scan` |
+| no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` |
+| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 99.78% | `coverage-2` |
+| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 28 and 17, slice 28 and 19 | `coverage-2` |
+| slice cells (estimate) | about 26,000 | 43,991 synthesized, 54,111 routed | `signoff-slice-2` |
+| top cells (estimate) | about 16,000 | 36,591 routed | `top-route-1` |
 
-The runs are recorded in [runs/](runs/runs.rst). The specification is in
-[doc/specification.rst](doc/specification.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst) and the review of the plan in
-[doc/design_review.rst](doc/design_review.rst).
+Figures of paths through the SRAMs rest on their typical-only timing views
+and are estimates, as are power and drop, which take the SRAMs' power from
+the specification's figures.
 
 ## State
 
-Closed: the specification, the reference model, the whole RTL at full size
-with `LANES` = 3, the self-checking testbench (twelve runs, all passing), the
-constraints of both levels in both modes, and both levels synthesized and
-placed at 1.0 GHz with scan chains and clock gates.
+RTL freeze is declared at commit `8b12fc3`, the last change to `rtl/`
+([runs/runs.rst](runs/runs.rst)).
+From then on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.
 
-Open:
+Open, each with its figure in [signoff/pending](signoff/pending) and its
+cause in [runs/](runs/runs.rst):
 
-- Nothing is routed yet, so no level has a GDS, and `signoff run` has not
-  judged layout, timing with parasitics, power, drop, DRC or LVS. The design
-  is not signed off.
-- The top's global route overflows (431k with the stock router, run
-  `top-grt-1`), because the wires of slices 2 and 3 do not stay on M7 over
-  slice 1, and its first clock tree run balanced against slice views written
-  before the slice's own tree (runs/top_place.rst).
-- The slice is 69% above its cell estimate, and the top 45%. The lane count
-  stays at 3 because 2 lanes would miss the throughput and latency targets
-  (runs/slice_synth_lanes.rst). The slice is therefore 112 x 157.7 um rather
-  than 112 x 110 um, and the long leg is longer than planned.
+- Slice: static drop 1.28% at the tag SRAMs (needs a denser M5 grid there),
+  clock pin slew 61.9 ps on 3 flops at typical, and the slew of the
+  `scan_en` branch into the command queue. The ECO stage that buffers it
+  stopped in detailed routing (`slice-eco-1`).
+- Top: the tree does not buffer the clock wires to slices 2 and 3 in their
+  channels, so their clock pins see 322 and 160 ps of slew and the hop to
+  slice 3 misses setup by 366 ps. 681 pins exceed the slew limit, mostly long
+  repeater nets that the route stage no longer repairs, and 19 scan inputs
+  miss hold by up to 27 ps. The static drop is 4.00% against 2.5%, and the
+  port registers' clock skew 88 ps against 50.
+- The slice is 69% above its cell estimate, and the top more than twice its
+  estimate after 5,411 hold buffers. The lane count stays at 3, because 2
+  lanes would miss the throughput and latency targets
+  (runs/slice_synth_lanes.rst).
 - The locked limits give 52,000 and 32,000 cells as the planned sizes, twice
   the requirements' 26,000 and 16,000.
-- Mutant survivors without a better test yet: in `pdi_top`'s draw, a carry
-  propagate of a lane's multiplier adder (survivor 30, reachable by about
-  0.5% of random code and scale pairs, which the bench's 384 pairs a lane
-  miss); in `pdi_slice`'s draw, the index check for a sum above 15 (survivor
-  14) and the release of a primitive buffer on its last shipment (survivor
-  21). Four more survivors change nothing at the ports within the
-  specification (runs/bench_first.rst).
-- RTL freeze is not declared.
+- Mutant survivors without a better test: top 30 (a carry of a lane's
+  multiplier adder), slice 14 and 21; top 6, 100, 102, 109 and slice 90 are not
+  observable at the ports (runs/bench_first.rst). The branch that passes the
+  slices' chain outputs in test mode is not covered.
+
+The records are in [runs/](runs/runs.rst). The specification is in
+[doc/specification.rst](doc/specification.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst) and the review of the plan in
+[doc/design_review.rst](doc/design_review.rst).
 
 ## Use
 
@@ -70,14 +89,25 @@ The test command, run by CI on every landing:
 
     make ci
 
-It takes about 40 minutes on 15 cores. It runs the model's tests, the bench data check, the lane's unit test, the
-sign-off of lock, design description and bench on both levels, the mutant
-check, the slice flow through global placement with its checks, the early
-sign-off of both levels and the floorplan check.
+It takes about 45 minutes on 15 cores. It runs the model's tests, the bench
+data check, the lane's unit test, the sign-off of lock, design description,
+bench and coverage on both levels, the mutant check, the slice flow through
+global placement with its checks, the early sign-off of both levels and the
+floorplan check.
 
-Other targets: `make bench` (all bench runs, quickly), `make slice` and
-`make top` (placed levels), and the stage targets of
-`flow/pdi_slice/Makefile` and `flow/pdi_top/Makefile`.
+    make signoff
+
+rebuilds both levels from RTL to GDS (about two and a half hours of flow on
+eight threads), runs `signoff` on each and then the project's own checks,
+which the sign-off command does not make: scan shift, four-state reset,
+latency on the routed netlists, flat timing, slice port budgets, SLVT share,
+utilization and channel widths. Each of those checks has a `-selftest`
+target that feeds it a bad input and passes only if the check fails.
+`make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty
+at slow, typical and fast, netlist, SPEF and SDC) in `build/handoff/`.
+
+Other targets: `make bench` (all bench runs, quickly), and the stage targets
+of `flow/pdi_slice/Makefile` and `flow/pdi_top/Makefile`.
 
 ## Tools
 
@@ -85,6 +115,6 @@ Other targets: `make bench` (all bench runs, quickly), `make slice` and
 - OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD and
   OpenSTA
 - Yosys with `read_slang`
-- Verilator 5
+- Verilator 5 and Icarus Verilog
 - Python 3.11 with pytest (installed by `.ci/run`)
 - KLayout, for the layout picture
