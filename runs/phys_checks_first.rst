@@ -286,3 +286,36 @@ Not checked
   to ``electrical.rpt`` but not judged.
 - The flat self-tests plant their faults at one pin, ``u_slice1/cmd_data[132]``,
   in the func mode at the slow corner.
+
+Routed levels
+-------------
+
+The five checks were run again on the routed levels, with their default
+inputs: the databases of ``slice-route-1`` and ``top-route-1`` and the
+netlists and parasitics that ``signoff-slice-2`` and ``signoff-top-1`` wrote.
+Every net that has a load is annotated in all four flat sessions, and all
+30,928 registers get a clock in shift too.
+
+==================== =========================================================== ==========
+target               result                                                      verdict
+==================== =========================================================== ==========
+check-flat-timing    func SS setup -402.3 ps (``u_req_xbar/req_hit[192]`` into   fail
+                     ``u_slice3``), TNS -3,705 ps; hold -24.5 ps at SS and
+                     -27.7 ps at FF on scan inputs of the request crossbar;
+                     shift setup +42.4 ps, hold as in func
+check-port-budgets   late side: slices 0 and 1 within 550 ps (9.6 ps spare),     fail
+                     slices 2 and 3 up to 1,126 ps outside; early side: outputs
+                     of slices 0 and 1 into the L2 port up to 219 ps short of 0
+check-slvt           slice 1.3% of 54,111 cells, top 0.8% of 36,591              pass
+check-utilization    53.84% placed, 59.22% routed (+5.38 points)                 pass
+check-channels       11.88 um between slices 1, 2 and 3; the top's floorplan     pass
+                     check passes all 60 items on the routed top
+==================== =========================================================== ==========
+
+The flat figures agree with sign-off's own timing of the top by the slices'
+views (setup -366 ps, hold -26.8 ps), and both failures come from the top's
+clock tree. The tree drives slices 2 and 3 over the whole M7 wire from the
+bend, so their clock pins see 320 ps and 160 ps of slew and late arrivals,
+and the L2 port's registers are clocked after the slices that feed them. The
+port budgets of slices 0 and 1 hold on the late side, which shows the 550 ps
+split itself is workable where the clock arrives balanced.

@@ -165,3 +165,29 @@ Misses and open points
   is four-state. The reset check sees the RTL as Yosys elaborates it, not as
   written.
 * The latency self-test works on bench logs and not on a faulty netlist.
+
+Routed netlists
+---------------
+
+The three checks were run again with their default inputs, the routed
+netlists of ``slice-route-1`` and ``top-route-1`` (``6_final.v`` of each
+level), as ``make signoff`` runs them.
+
+================== ============================================== ====== ==========
+target             result                                         time   verdict
+================== ============================================== ====== ==========
+``check-scan``     all 12 chains shift with their traced length   443 s  pass
+                   and parity, 0 errors; 5 unscanned flops in the
+                   top, the synchronizers' first stages
+``check-reset-x``  no control output unknown after reset, RTL and 156 s  pass
+                   gates
+``check-latency``  24 cycles for all 64 port and slice pairs      442 s  pass
+================== ============================================== ====== ==========
+
+Two changes came before these runs. The top's chain outputs now pass an AND
+with ``test_mode`` (in the RTL for chains 0 to 7, in the flow for chains 8 and
+9), so that ``scan_out`` reads 0 in function on the netlists as in the RTL,
+and the chain trace follows that gate. The interface now states that
+``vtxp_beat``, ``vtxp_data``, ``l2_req_addr``, ``l2_req_id`` and
+``ahb_hrdata`` are defined only while their valid is high, so the reset check
+holds them to that and every other output to a known value.
