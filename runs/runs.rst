@@ -11,8 +11,8 @@ router's, DRC the detailed router's violations (for sign-off runs, the
 checker's markers). Area is the standard-cell area without the SRAMs.
 
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
-run                 level       stage          WNS (ps)  TNS (ps)   hold (ps) over-   DRC   area (um2) record
-                                                                             flow
+run                 level       stage          WNS (ps)  TNS (ps)   hold     over-   DRC   area (um2) record
+                                                                    (ps)     flow
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 slice-synth-1       pdi_slice   synthesis      --        --         --       --      --    5,727      slice_synth_lanes.rst
 slice-place-1       pdi_slice   placed         -86.7     --         --       --      --    --         slice_place.rst
@@ -37,8 +37,8 @@ slice-eco-1         pdi_slice   ECO, failed    --        --         --       -- 
 top-place-3         pdi_top     placed         -492.7    -554.7     -28.7    1,848   --    3,578      top_route.rst
 top-cts-2           pdi_top     CTS, failed    --        --         -105.5   --      --    --         top_route.rst
 top-cts-3           pdi_top     clock tree     -449.2    --         -15.1    4,798   --    --         top_route.rst
-top-route-1         pdi_top     routed         -393.9    -31,473    @TOPHOLD@ 4,798   0     @TOPAREA@  top_route.rst
-signoff-top-1       pdi_top     sign-off       -366.3    @TOPTNS@   -26.8    --      @TOPDRC@ @TOPAREA@  top_route.rst
+top-route-1         pdi_top     routed         -393.9    -31,473    -26.3    4,798   0     4,717      top_route.rst
+signoff-top-1       pdi_top     sign-off       -366.3    -2,215     -26.8    --      0     4,717      top_route.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts
@@ -52,9 +52,15 @@ pdi_slice slice-place-2 (placed)    43,742      26,000 (+68%)
 pdi_top   top-synth-1               18,864      16,000 (+18%)
 pdi_top   top-place-2 (placed)      23,261      16,000 (+45%)
 as placed four slices and the top   198,229     120,000 (+65%)
+pdi_slice slice-route-1 (routed)    54,111      26,000 (+108%)
+pdi_top   top-route-1 (routed)      36,591      16,000 (+129%)
+as routed four slices and the top   253,035     120,000 (+111%)
 ========= ========================= =========== =============================
 
-Counts leave out the SRAMs, the slices at the top, taps and end caps.
+Counts leave out the SRAMs, the slices at the top, taps, end caps and fill.
+The routed counts include the clock trees and the hold buffers (8,674 in the
+slice, 5,411 in the top). Sign-off counts 179,906 logic cells over both levels
+in the synthesized netlists (``signoff-top-1``, figure ``all_levels_cells``).
 
 RTL freeze
 ----------

@@ -14,3 +14,19 @@ pdi_slice,setup_slack_ns,0.005178
 pdi_slice,synth_cells,43991
 pdi_slice,timed_endpoints,26766
 pdi_slice,wire_length_um,277778
+pdi_top,bench_latency_max_cycles,24
+pdi_top,bench_latency_spread_cycles,0
+pdi_top,bench_prims_per_kcycle,1000
+pdi_top,cell_area_um2,4717.23
+pdi_top,core_area_um2,179062
+pdi_top,die_area_um2,180844
+pdi_top,excepted_endpoints,1944
+pdi_top,exceptions,14
+pdi_top,hold_slack_ns,-0.02675
+pdi_top,max_delays_ns,1
+pdi_top,period_ns,1
+pdi_top,power_mw,147.059
+pdi_top,setup_slack_ns,-0.366272
+pdi_top,synth_cells,18872
+pdi_top,timed_endpoints,27362
+pdi_top,wire_length_um,908736

@@ -104,3 +104,45 @@ case of review finding 6, and their pins see 322 and 162 ps at typical. The
 fix is a clock buffer of our own in each channel under the slice's clock pin,
 placed before the tree is built, as the plan asks. It was not made in this
 pass.
+
+Sign-off
+--------
+
+``signoff-top-1`` ended SIGNOFF FAIL with 22 checks passed, the slices judged
+by their views of ``slice-route-1``. DRC (375 windows, 41 minutes of the
+run), LVS, routing (no opens, shorts or wires outside the L), equivalence,
+gate-level simulation, coverage, mutants and power (147 mW, 135 mW of it in
+the slices and SRAMs) pass.
+
+================ =================================================================
+check            miss
+================ =================================================================
+structure        ``ahb_htrans[0]`` is never read and 144 constant vertex bits were
+                 listed without it. The slave serves NONSEQ and SEQ alike, so it
+                 is now listed with that reason.
+crossings        no ``[[crossing]]`` entries; the handshake synchronizers, both
+                 resets and the held data are now listed. A run of only these
+                 two checks (``build/signoff/top_cross_check``) passes both.
+slack            setup -366 ps at SS on 23 endpoints, the worst from
+                 ``u_redirect/cmd_data[121]`` into ``u_slice3``, and -13.6 ps at
+                 the ``l2_req_id[1]`` output; hold -26.8 ps at FF on 19 scan
+                 inputs
+clocks           clock slew 122 ps at typical on 11 of 5,580 pins, and the port
+                 registers' skew 88 ps against 50 ps; clock skew over all
+                 registers 228 ps, latency 737 ps
+electrical       681 pins over the slew limit at SS, worst 1.68 ns, and 4 over
+                 their capacitance limit
+ir               4.00% on VDD and 3.44% on VSS against 2.5%, fed at 69 bumps a
+                 rail
+levels           the slice is not signed off
+================ =================================================================
+
+The worst setup paths and the hold misses trace back to the clock tree. The tree
+builder balanced the top's registers to the slices' insertion with delay
+buffers but left the wires to slices 2 and 3 unbuffered, so their clock
+arrives late and slow, and a latency of 737 ps leaves the bend's registers
+far apart. The next pass builds the clock entry of each slice as its own
+buffer in the channel under the slice's clock pin, before the tree, and
+repairs the routed top by the ECO stage. The drop is worst at a clock delay
+buffer by the inner corner and at the descriptor table, where the sparse M7
+straps meet the bend's dense logic.
