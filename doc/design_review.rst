@@ -72,9 +72,11 @@ Findings of the plan review
        slew against the kit's 60 ps limit.
      - serious
      - The channels hold the clock buffers and repeaters for the slice above.
-     - sign-off ``clocks`` at the top, and the clock slew at every slice clock
-       pin (``make -f flow/pdi_top/Makefile clock-pins``), both in
-       runs/top_route.rst
+     - the clock slew at every slice clock pin (``make -f
+       flow/pdi_top/Makefile clock-pins`` on ``top-route-1``): 18 and 35 ps
+       at slices 1 and 0, but 322 ps at slice 2 and 162 ps at slice 3 at
+       typical, because the tree left their channels without buffers; open
+       (signoff/pending, runs/top_route.rst)
    * - 7
      - The slice did not fit 110 x 95 um at 54%, because 26,000 cells at
        0.10 um2 each leave no room for the 4,000 scan flops.
@@ -91,8 +93,8 @@ Findings of the plan review
      - 0.5% inside a slice and 2.5% in the top, bumps about 40 um apart per
        rail.
      - sign-off ``ir`` at both levels: ``signoff-slice-2`` reads 1.28%
-       against 0.5% at the west tag SRAM (open, signoff/pending); the top in
-       ``signoff-top-1``
+       against 0.5% at the west tag SRAM and ``signoff-top-1`` 4.00% against
+       2.5% at the bend, fed at 69 bumps a rail; both open (signoff/pending)
    * - 9
      - A register behind a clock gate whose enable is low during reset never
        takes its reset value.
