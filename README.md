@@ -30,7 +30,7 @@ judged every check on both; the misses stand in
 | top hold, FF, extracted | >= 0 | -26.8 ps (19 endpoints, scan inputs) | `signoff-top-1` |
 | flat timing, both levels | >= 0 | setup -402.3 ps at SS, hold -27.7 ps at FF (both modes) | `make check-flat-timing` |
 | slice port budgets, four contexts | 550 ps outside the slice | slices 0 and 1 within the late budget (9.6 ps spare), slices 2 and 3 up to 576 ps over; early side up to 219 ps short | `make check-port-budgets` |
-| clock slew at the slice clock pins, typical | <= 60 ps | 18 to 35 ps at slices 0 and 1, 160 ps at slice 3, 322 ps at slice 2 | `make -f flow/pdi_top/Makefile clock-pins` |
+| clock slew at the slice clock pins, typical | <= 60 ps | 18 to 35 ps at slices 0 and 1, 162 ps at slice 3, 322 ps at slice 2 | `make -f flow/pdi_top/Makefile clock-pins` |
 | static drop, slice | <= 0.5% | 1.28% | `signoff-slice-2` |
 | static drop, top | <= 2.5% | 4.00% (VDD), 3.44% (VSS), bumps every 40 um per rail | `signoff-top-1` |
 | SLVT share | <= 32% per level | slice 1.3%, top 0.8% | `make check-slvt` |
@@ -38,10 +38,10 @@ judged every check on both; the misses stand in
 | channels between slices | <= 12 um | 11.88 um | `make check-channels` |
 | scan shift through every chain | all chains | 12 chains pass (2 slice, 10 top) | `make check-scan` |
 | no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` |
-| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 99.78% | `coverage-2` |
-| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 28 and 17, slice 28 and 19 | `coverage-2` |
+| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 99.78% | `signoff-slice-2`, `signoff-top-1` |
+| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 28 and 17, slice 28 and 19 | `signoff-top-1`, `signoff-slice-2` |
 | slice cells (estimate) | about 26,000 | 43,991 synthesized, 54,111 routed | `signoff-slice-2` |
-| top cells (estimate) | about 16,000 | 36,591 routed | `top-route-1` |
+| top cells (estimate) | about 16,000 | 18,872 synthesized, 36,591 routed | `signoff-top-1` |
 
 Figures of paths through the SRAMs rest on their typical-only timing views
 and are estimates, as are power and drop, which take the SRAMs' power from
@@ -62,7 +62,7 @@ cause in [runs/](runs/runs.rst):
   `scan_en` branch into the command queue. The ECO stage that buffers it
   stopped in detailed routing (`slice-eco-1`).
 - Top: the tree does not buffer the clock wires to slices 2 and 3 in their
-  channels, so their clock pins see 322 and 160 ps of slew and the hop to
+  channels, so their clock pins see 322 and 162 ps of slew and the hop to
   slice 3 misses setup by 366 ps. 681 pins exceed the slew limit, mostly long
   repeater nets that the route stage no longer repairs, and 19 scan inputs
   miss hold by up to 27 ps. The static drop is 4.00% against 2.5%, and the
