@@ -97,7 +97,7 @@ floorplan check.
 
     make signoff
 
-rebuilds both levels from RTL to GDS (about two and a half hours of flow on
+rebuilds both levels from RTL to GDS (about three and a half hours of flow on
 eight threads), runs `signoff` on each and then the project's own checks,
 which the sign-off command does not make: scan shift, four-state reset,
 latency on the routed netlists, flat timing, slice port budgets, SLVT share,
