@@ -59,6 +59,13 @@ gate-level simulation, crossings, coverage (100% of lines and branches) and
 mutants (93.3% and 95%) pass. Power with the workload's activity is 30.3 mW,
 21.3 mW of it in the SRAMs.
 
+The sign-off's own lines for the misses::
+
+    fail slew/func/SS: 54 pins over; worst u_cmd_queue/entry[0][218]$_DFFE_PP_/SE 0.3632 ns (at most 0.32)
+    fail slew/func/TT: 61.912 ps (at most 60), u_bank/s1[57]$_DFFE_PP_/CLK; 3 of 6337 pins over
+    fail drop/VDD: 1.2517 % (at most 0.5), 8.76 mV at u_bank/g_tag[0].u_tag/u_ram (8.395, 152.16)
+    fail drop/VSS: 1.2796 % (at most 0.5), 8.96 mV at u_bank/g_tag[0].u_tag/u_ram (8.395, 151.776)
+
 ================ =================================================================
 check            miss
 ================ =================================================================
@@ -78,6 +85,11 @@ ir               1.25% (VDD) and 1.28% (VSS) of static drop, against 0.5%. The
                  straps cross them.
 record           no row in runs/signoff.csv yet.
 ================ =================================================================
+
+``signoff-slice-2`` ran again with the constant outputs listed and with
+``--record``, which wrote the slice's figures to ``runs/signoff.csv``. It
+passed 24 checks, structure among them, and failed ir, clocks and
+electrical with the same figures. These three stand in signoff/pending.
 
 ECO
 ---

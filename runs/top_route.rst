@@ -137,6 +137,14 @@ ir               4.00% on VDD and 3.44% on VSS against 2.5%, fed at 69 bumps a
 levels           the slice is not signed off
 ================ =================================================================
 
+The sign-off's own lines for timing and drop::
+
+    fail setup/func/SS: -0.36627 ns (at least 0), u_redirect/cmd_data[121]$_DFFE_PP_/QN to u_slice3/cmd_data[121]; 23 of 12899 endpoints miss, by 2.215 ns in all
+    fail hold/func/FF: -0.02675 ns (at least 0), u_req_xbar/req_hit[176]$_DFFE_PP_/QN to u_req_xbar/g_slice[1].pick_hit[9]$_DFFE_PP_/SI; 19 of 12864 endpoints miss, by 0.1471 ns in all
+    fail port_skew/func/SS/core_clk: 0.088432 ns (at most 0.05), u_ret_xbar/vtxp_data[78]$_DFFE_PP_/CLK at 0.6487, mean 0.7372; 350 of 1569 port registers over
+    fail drop/VDD: 4.0029 % (at most 2.5), 28 mV at delaybuf_80_core_clk (112.644, 219.51)
+    fail drop/VSS: 3.4394 % (at most 2.5), 24.1 mV at u_redirect/u_table_low/u_ram (104.696, 44.064)
+
 The worst setup paths and the hold misses trace back to the clock tree. The tree
 builder balanced the top's registers to the slices' insertion with delay
 buffers but left the wires to slices 2 and 3 unbuffered, so their clock
