@@ -107,6 +107,16 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[9]}]
 set_input_delay {*}$fab_outside -max 100 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports {scan_en test_mode}]
 
+# Slice miss address into the L2 port
+# A slice holds miss_addr from the cycle that it raises miss_valid until its
+# fill ends, and the L2 port takes the address one cycle later, with its
+# registered copy of miss_valid, so these paths have two cycles. They run from
+# slice 3 at the end of the long leg to the end of the short leg (-34.2 ps as
+# one cycle in top-place-7). An assertion in the L2 port checks that the
+# address is stable in every cycle that it is taken.
+set_multicycle_path -setup 2 -through [get_pins {u_slice*/miss_addr[*]}]
+set_multicycle_path -hold 1 -through [get_pins {u_slice*/miss_addr[*]}]
+
 # Crossings between core_clk and fab_clk
 # The AHB slave and the control registers exchange a request and an
 # acknowledge through two-flop synchronizers, and their address, write and

@@ -70,7 +70,7 @@ ci: global-place
 
 cts: place
 	@$(STAGE) cts $(RESULTS)/4_cts.odb \
-	  $(STAMPS)/place $(SLICE)/pre_cts.tcl $(SLICE)/post_cts.tcl \
+	  $(STAMPS)/place $(SLICE)/pre_cts.tcl $(SLICE)/post_cts.tcl $(SLICE)/clock_leaves.tcl \
 	  $(ROOT)/sdc/pdi_slice.sdc $(ROOT)/sdc/pdi_slice_shift.sdc $(CTS_SETTINGS) -- \
 	  $(ORFS) do-cts
 

@@ -16,6 +16,21 @@ add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# One more M6 pair across the middle of the tag macros, which sit in the top
+# band between two pairs of the 5.4 um pattern. Their M5 pairs met only the
+# pair near the band's top, and that pair's V5 cuts carried most of the drop
+# left at the tag macros (0.62% in signoff-slice-4).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
+    set tag_box [$inst getBBox]
+  }
+}
+set tag_middle [expr {([$tag_box yMin] + [$tag_box yMax]) / 2.0 / $dbu - [[$block getCoreArea] yMin] / double($dbu)}]
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {$tag_middle - 0.336}] \
+  -number_of_straps 1
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}

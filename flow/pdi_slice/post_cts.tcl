@@ -56,6 +56,8 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 942 "[[$iterm getInst] getName] clock on [$best getName]"
 }
 
+source $::env(SLICE_FLOW)/clock_leaves.tcl
+
 # Port budgets against the built tree, then repair at both corners
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)

@@ -110,9 +110,10 @@ export TNS_END_PERCENT = 100
 
 # Global and detailed routing
 # FastRoute assigns the wires over the slices to the blocked lower layers and
-# overflowed by 431,149 in top-grt-1; CUGR keeps them on M7. The repairs of
-# the route stage would put new repeaters in the channels unaligned, so the
-# top is repaired after its clock tree only.
+# overflowed by 431,149 in top-grt-1; CUGR keeps them on M7. The repair of the
+# route stage cannot run on CUGR's routes: it stopped with RSZ-0074 (a route
+# that reaches one of a net's two pins) in top-grt-4. The top is repaired
+# after its clock tree, and its last misses by ECO on the routed database.
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 

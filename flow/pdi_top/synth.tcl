@@ -39,6 +39,20 @@ opt_clean
 set gated_with_reset [llength [tee -q -s result.string select -list t:\$_SDFFCE_*]]
 set gated_without_reset [llength [tee -q -s result.string select -list t:\$_DFFE_*]]
 
+# Registers loaded by the L2 ready
+# l2_req_ready decides in the cycle it arrives whether the L2 request
+# registers and their arbiter load, with 450 ps left inside the block. A clock
+# gate needs its enable about 250 ps ahead of its registers' clock, which that
+# path cannot give (-131.9 ps at u_l2_port/_2023_/ENA in top-grt-3), so these
+# registers keep their enable as a multiplexer at D and take the port's budget
+# against their own clock. Hierarchical synthesis gives each instance a module
+# of its own, named after its path.
+select -set ready_cone pdi_l2_port*/w:l2_req_ready %coe*
+select -set ready_loaded @ready_cone {%co:+[E]} pdi_l2_port*/t:\$_DFFE_* pdi_l2_port*/t:\$_SDFFCE_* %u %i
+select -set ready_arbiter *u_l2_port.u_arbiter/t:\$_DFFE_* *u_l2_port.u_arbiter/t:\$_SDFFCE_*
+puts $report "ungated behind l2_req_ready     [llength [tee -q -s result.string select -list @ready_loaded @ready_arbiter]]"
+dffunmap -ce-only @ready_loaded @ready_arbiter
+
 # Clock gates
 # The test enable is tied low here; the scan insertion drives it from the
 # test mode port.

@@ -51,12 +51,18 @@ module pdi_l2_port (
     end
   end
 
+  // A slice holds its miss address from the cycle that it raises miss_valid
+  // until the fill ends, so the address is taken one cycle later, with
+  // miss_seen, and its long path from slice 3 has two cycles (multicycle path
+  // in the constraints). The request can leave no earlier either way.
   for (genvar k = 0; k < 4; k++) begin : g_miss
     always_ff @(posedge clk) begin
-      if (miss_valid[k]) begin
+      if (miss_seen[k]) begin
         miss_block[k] <= miss_addr[k];
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) miss_seen[k] |-> $stable(miss_addr[k]));
   end
 
   // request arbitration
