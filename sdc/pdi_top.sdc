@@ -40,6 +40,13 @@ if {![info exists ::pdi_timing_model]} {
 }
 set_load 10 [all_outputs]
 
+# Transition limit
+# The slices' timing views carry no transition limit on their pins, so the
+# kit's 320 ps is set on the whole design. Without it, the repair left 330 um
+# of wire to the pins of slices 2 and 3 on one BUFx3 (697 ps at the pin in
+# top-cts-7).
+set_max_transition 320 [current_design]
+
 # core_clk ports
 set core_outside [at_mean_arrival core_clk]
 

@@ -36,6 +36,13 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Transition limit
+# The slices' timing views carry no transition limit on their pins, so the
+# kit's 320 ps is set on the whole design. Without it, the repair left 330 um
+# of wire to the pins of slices 2 and 3 on one BUFx3 (697 ps at the pin in
+# top-cts-7).
+set_max_transition 320 [current_design]
+
 # Port budgets
 # The tester drives and samples every port with registers of its own, a fifth
 # of the shift period away; chain 9 and the AHB pins count from fab_clk, all

@@ -8,7 +8,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME ?= /opt/orfs/flow
 TOP := $(ROOT)/flow/pdi_top
 COMMON := $(ROOT)/flow/common
-WORK := $(ROOT)/build/pdi_top
+WORK ?= $(ROOT)/build/pdi_top
 RESULTS := $(WORK)/results/asap7/pdi_top/base
 STAMPS := $(WORK)/stamps
 NUM_CORES ?= 4
