@@ -79,16 +79,41 @@ foreach net $leaf_nets {
 
 # Far groups on leaf nets
 # Flops join a group when they lie within group_distance of one of its
-# members; a group whose nearest flop is more than split_distance from the
-# driver gets a buffer at its centre.
+# members. A group whose nearest flop is more than split_distance from the
+# driver moves to a sibling leaf, driven from the same net, if one lies that
+# close; only otherwise does it get a buffer of its own at its centre. The
+# extra stage of such a buffer put three port registers 64 ps after the mean
+# at SS in signoff-slice-5, against 50 ps. SRAM clock pins stay where the
+# SRAM hookup put them.
 set split 0
+set shifted 0
 foreach net $leaf_nets {
   set driver [$net getFirstOutput]
   lassign [clock_sink_location $driver] driver_x driver_y
   set flops {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && [$master isSequential] && ![$master isBlock]} {
       lappend flops [list $iterm {*}[clock_sink_location $iterm]]
+    }
+  }
+  set siblings {}
+  set parent NULL
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent [$iterm getNet]
+    }
+  }
+  if {$parent ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    foreach iterm [$parent getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || $inst eq [$driver getInst] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend siblings [list [$output getNet] {*}[clock_sink_location $iterm]]
+      }
     }
   }
   set groups {}
@@ -135,6 +160,26 @@ foreach net $leaf_nets {
     }
     set center_x [expr {$sum_x / [llength $group]}]
     set center_y [expr {$sum_y / [llength $group]}]
+    set sibling ""
+    set sibling_distance $split_distance
+    foreach candidate $siblings {
+      lassign $candidate leaf leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $center_x) + abs($leaf_y - $center_y)}]
+      if {$distance <= $sibling_distance} {
+        set sibling $leaf
+        set sibling_distance $distance
+      }
+    }
+    if {$sibling ne ""} {
+      foreach member $group {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $sibling
+      }
+      utl::info FLW 954 "[$net getName]: [llength $group] flops at ([format %.1f $center_x], [format %.1f $center_y]) moved to [$sibling getName]"
+      incr shifted
+      continue
+    }
     set name clksplit_$split
     set inst [odb::dbInst_create $block $split_master $name]
     $inst setLocation [expr {round($center_x * $dbu) / $site_width * $site_width}] \
@@ -153,4 +198,4 @@ foreach net $leaf_nets {
     incr split
   }
 }
-utl::info FLW 953 "Clock leaves: $moved flops moved off trunk nets, $split far groups buffered."
+utl::info FLW 953 "Clock leaves: $moved flops moved off trunk nets, $shifted far groups moved to a sibling leaf, $split buffered."

@@ -68,7 +68,7 @@ floorplan: synth
 
 place: floorplan
 	@$(STAGE) place $(RESULTS)/3_place.odb \
-	  $(STAMPS)/floorplan $(COMMON)/scan_stitch.tcl $(TOP)/scan_stitch.tcl $(TOP)/post_detail_place.tcl \
+	  $(STAMPS)/floorplan $(COMMON)/scan_stitch.tcl $(TOP)/scan_stitch.tcl $(TOP)/l2_end.tcl $(TOP)/post_detail_place.tcl \
 	  $(TOP)/align_repeaters.tcl $(PLACE_SETTINGS) -- \
 	  $(ORFS) do-place
 	@$(MAKE) --no-print-directory -f $(TOP)/Makefile report

@@ -1,3 +1,5 @@
+source $::env(TOP_FLOW)/l2_end.tcl
+
 # Scan chains of the top, then the gates on their outputs
 source $::env(COMMON_FLOW)/scan_stitch.tcl
 
