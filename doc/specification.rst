@@ -161,6 +161,9 @@ The rules of the interface:
   bend sends fill beats only to a slice with a miss outstanding.
 * ``miss_valid`` is one cycle long. A slice has at most one miss outstanding,
   which ends when both fill beats have arrived.
+* ``miss_addr`` holds from the cycle of ``miss_valid`` until the miss ends.
+  The L2 port takes it one cycle after ``miss_valid``, so the path from slice
+  3 at the end of the long leg has two cycles.
 * ``ret_req_valid`` is sent once for each primitive, once its vertex block's
   tag has compared. The bend keeps a count of such requests for each slice and
   port. A grant takes one, and a slice gets at most one grant in any
@@ -258,7 +261,9 @@ core reset is registered again at the bend for each slice and once more inside
 it. The fabric side also synchronizes ``core_rst_n`` for itself, so that it
 answers AHB accesses with ERROR during a core reset. Clock gates are inserted by
 synthesis, and the reset is part of every gated register's enable, so gated
-registers take their reset values.
+registers take their reset values. The L2 request registers and their arbiter
+are not gated: ``l2_req_ready`` decides their load in the cycle it arrives,
+and a clock gate would need it about 250 ps before the registers' clock.
 
 The minimum reset length of 40 ns covers, for the core reset, two synchronizer
 stages, the two reset registers on the way to a slice and the fabric side's
@@ -306,7 +311,9 @@ clock buffers and repeaters for the slice above it. Hit ports 0 and 1 enter on
 the long leg's notch edge, between the bend and slice 1. Hit ports 2 and 3 enter
 on the short leg's notch edge, at the west end of the spine. The vertex outputs
 leave on the bend's west edge. The L2 port and the AHB interface are on the east
-end of the short leg.
+end of the short leg. Global placement draws the L2 port toward the slices it
+serves, so its cells are moved into the leg's end after global placement,
+beside their pins.
 
 Power
 -----
@@ -314,7 +321,8 @@ Power
 Each slice has M1 and M2 rails and M5 and M6 straps 5.4 um apart for each
 rail, with its supply pins on M6. The tag macros draw their current from thin
 M4 stripes across a 14.6 um body, so they get M5 pairs of their own every 1.08
-um. The top adds M7 straps and an M8 and M9 mesh that carries power only, fed
+um, and one more M6 pair of each rail crosses the middle of the tag macros. The
+top adds M7 straps and an M8 and M9 mesh that carries power only, fed
 from bump areas on M9 about 40 um apart for each rail. The top's grid is set
 by region. Over slices 1 and 2 the M7 straps stay sparse, to leave M7 to the
 wires of slices 2 and 3, while the bend, the spine and the short leg's end get

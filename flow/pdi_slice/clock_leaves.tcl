@@ -81,10 +81,11 @@ foreach net $leaf_nets {
 # Flops join a group when they lie within group_distance of one of its
 # members. A group whose nearest flop is more than split_distance from the
 # driver moves to a sibling leaf, driven from the same net, if one lies that
-# close; only otherwise does it get a buffer of its own at its centre. The
-# extra stage of such a buffer put three port registers 64 ps after the mean
-# at SS in signoff-slice-5, against 50 ps. SRAM clock pins stay where the
-# SRAM hookup put them.
+# close. Otherwise it gets a buffer of its own at its centre, fed from the
+# leaf's parent net where there is one, so that it has the stages of its
+# siblings. Fed from the leaf itself, the extra stage put port registers
+# 64.2 ps (signoff-slice-5) and 53.9 ps (signoff-slice-6) after the mean at
+# SS, against 50 ps. SRAM clock pins stay where the SRAM hookup put them.
 set split 0
 set shifted 0
 foreach net $leaf_nets {
@@ -99,12 +100,10 @@ foreach net $leaf_nets {
   }
   set siblings {}
   set parent NULL
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set parent [$iterm getNet]
-    }
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
   }
-  if {$parent ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$parent ne "NULL"} {
     foreach iterm [$parent getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal] || $inst eq [$driver getInst] || ![string match BUF* [[$inst getMaster] getName]]} {
@@ -185,7 +184,7 @@ foreach net $leaf_nets {
     $inst setLocation [expr {round($center_x * $dbu) / $site_width * $site_width}] \
       [expr {round($center_y * $dbu)}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
+    [$inst findITerm A] connect [expr {$parent ne "NULL" ? $parent : $net}]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
