@@ -9,7 +9,7 @@
 # through the bend and the spine. Delay buffers in front of the early leaves
 # bring the four pins to the latest one, and a delay chain in front of the
 # register tree brings the top's registers to the slices' own mean insertion.
-# The wires of the distribution are routed twice wide and twice spaced on M5
+# The wires of the distribution are routed twice spaced on M5
 # to M7.
 source $::env(TOP_FLOW)/geometry.tcl
 
@@ -24,10 +24,10 @@ set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
 
-# Wide on M5 to M7 only: a double-width M4 wire at a pin leaves jogs that the
-# kit's rect-only rule forbids (57 of the 66 router violations left in
-# top-route-2).
-create_ndr -name clock_wide -width {M5 *2 M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
+# Twice spaced on M5 to M7, at the normal width: a double-width wire meets its
+# vias and pins with jogs that the kit's rect-only rule forbids (57 router
+# violations on M4 in top-route-2, 72 on M5 and M6 in top-route-4).
+create_ndr -name clock_wide -spacing {M5 *2 M6 *2 M7 *2}
 set ::pdi_top::ndr [$block findNonDefaultRule clock_wide]
 
 proc pdi_top::clock_net {name} {
