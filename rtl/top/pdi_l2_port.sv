@@ -62,7 +62,7 @@ module pdi_l2_port (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) miss_seen[k] |-> $stable(miss_addr[k]));
+    assert property (@(posedge clk) disable iff (!rst_n) !miss_seen[k] || (miss_addr[k] == $past(miss_addr[k])));
   end
 
   // request arbitration

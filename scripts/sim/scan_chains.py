@@ -35,7 +35,9 @@ class Level:
 
     def from_port(self, net, port):
         """Whether net is the port itself or a buffered copy of it."""
-        for _ in range(8):
+        # The test_mode tree crosses the whole L, with more than eight
+        # repeaters in series on its way to the chain output gates.
+        for _ in range(64):
             if net == port:
                 return True
             if net not in self.driver:
