@@ -300,8 +300,9 @@ runs/top_closure.rst, runs/top_grid.rst, runs/slice_eco.rst).
        channel, matched to 10 ps, on wide wires; the register tree is brought
        to the slices' mean insertion by a delay chain.
      - ``top-cts-4``: slice pins 278.7 to 290.1 ps, registers 528.1 ps against
-       530.1 ps (placement estimate, SS), 10,129 hold buffers; not yet
-       measured routed, since ``top-route-2`` stalled at 66 violations (open)
+       530.1 ps (placement estimate, SS), 10,129 hold buffers;
+       ``top-cts-11``: pins within 9.6 ps; ``signoff-top-2``: routed, but the
+       top's gated branches are late (finding 37, open)
    * - 24
      - The top's drop was 4.00% (VDD) and 3.44% (VSS) against 2.5%, at the
        clock buffers of the inner corner and at the descriptor table.
@@ -309,14 +310,16 @@ runs/top_closure.rst, runs/top_grid.rst, runs/slice_eco.rst).
      - The grid is set by region: M5, M6 and M7 dense over the bend, the
        spine and the leg's end, extra M5 pairs at the leg edges, no more M7
        over slices 1 and 2 than before.
-     - estimate 1.58% and 1.73% on the placed top (runs/top_grid.rst); not
-       yet signed off (open)
+     - estimate 1.58% and 1.73% on the placed top (runs/top_grid.rst);
+       ``signoff-top-2``: 1.47% (VDD) and 1.60% (VSS), passing
    * - 25
      - The slice's drop was 1.28% against 0.5% at the tag macros, whose M4
        stripes met the 5.4 um M5 grid twice each.
      - serious
-     - M5 pairs every 1.08 um over the tag macros.
-     - ``signoff-slice-3``: 0.62%, still open (signoff/pending)
+     - M5 pairs every 1.08 um over the tag macros, then one more M6 pair
+       of each rail across their middle.
+     - ``signoff-slice-3``: 0.62%; ``signoff-slice-5``: 0.39% (VDD) and
+       0.44% (VSS), passing (runs/slice_third.rst)
    * - 26
      - 681 pins over the slew limit at the top, because the route stage
        skipped repair to keep the channel repeaters aligned; 54 scan enable
@@ -359,3 +362,88 @@ runs/top_closure.rst, runs/top_grid.rst, runs/slice_eco.rst).
      - doc/images/: the routed slice and its placement, the slice's drop map
        (``signoff-slice-4``), the top's placement and congestion after its
        tree (``top-cts-4``); the routed top and its drop map are open
+
+Findings of the third pass
+--------------------------
+
+The slice's remaining misses and the top's global routes of the third pass
+were read path by path (runs/slice_third.rst, runs/top_third.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - Two command queue flops hung on a trunk net of their gated tree, 100 um
+       long, and a few leaves drove groups of flops 40 to 117 um apart (99.0
+       ps of clock pin slew at typical against 60 ps).
+     - minor
+     - After the tree, such flops move to the nearest leaf of their net, and
+       a far group moves to a sibling leaf or gets a buffer of its own.
+     - ``signoff-slice-5``: 34.9 ps, but the buffers' extra stage put port
+       registers 64.2 ps from the mean; ``signoff-slice-7``: 44.4 ps of slew
+       and 41.4 ps of port skew, with the far groups' buffers fed from the
+       leaf's parent
+   * - 32
+     - ``l2_req_ready`` reached the enables of clock gates, which need it
+       about 250 ps before their registers' clock (-131.9 ps).
+     - minor
+     - Synthesis leaves the 51 registers in the ready's enable cone ungated.
+     - ``top-grt-5`` onward: no gate enable among the failing paths
+   * - 33
+     - Slice 3's miss address crossed the whole L in one cycle into the L2
+       port (-34.2 ps placed).
+     - minor
+     - The L2 port takes the held address one cycle after ``miss_valid``;
+       a two-cycle path with an assertion on the address.
+     - ``function-top-3`` (bench with the assertion), ``mutants-top-4``;
+       the path is gone from ``top-place-8`` on
+   * - 34
+     - The slices' timing views carry no transition limit, so repair left
+       330 um of command bus wire to slices 2 and 3 on one BUFx3 (697 ps at
+       the pin).
+     - serious
+     - The kit's 320 ps is set on the whole top in both modes.
+     - ``top-grt-6``: command bus paths pass at global route; sign-off
+       electrical of the routed top
+   * - 35
+     - Global placement drew the L2 port 180 um west, so its port paths
+       crossed the spine (-259.4 ps at ``l2_req_valid``). A fence made global
+       placement diverge (GPL-0304).
+     - serious
+     - The port's cells are moved into the short leg's end after global
+       placement, and the buffers placed on their nets are removed and
+       redone.
+     - ``top-place-13``: -7.4 ps on one endpoint
+   * - 36
+     - The global routes make the long nets between the L2 end and the bend
+       far slower than the placement estimate (-404.4 ps against -7.4 ps),
+       and the route stage's repair cannot read CUGR's routes (RSZ-0074).
+     - serious
+     - Open. The routed top follows the global routes (-225.7 ps in the
+       flow's extraction and in sign-off). A register at the bend for the
+       fill and a top ECO that routes are the next fixes.
+     - ``top-route-5``, ``signoff-top-2`` (open)
+   * - 37
+     - The slew repair after the top's tree buffered the clock wires of gated
+       branches (``max_length17598``, ``wire17597`` in front of the return
+       crossbar's gate), so those registers clock about 300 ps after the
+       register mean: setup -225.7 ps, hold -169.3 ps, port register skew
+       51.9 ps.
+     - serious
+     - Open. The repair after the tree must leave clock nets alone, or the
+       gated branches must be balanced again after it.
+     - ``signoff-top-2``, runs/flat_timing_third.rst (open)
+   * - 38
+     - Double-width clock wires on M5 and M6 met their vias with jogs that
+       the rect-only rule forbids; the detailed route stalled at 76
+       violations.
+     - minor
+     - The distribution is twice spaced at the normal width.
+     - ``top-route-5``: 0 violations
+

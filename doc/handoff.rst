@@ -107,10 +107,25 @@ AHB-Lite     ``ahb_*``, on ``fab_clk``                                  1.1 ns
 slice, each  command bus, return beats, L2 fill, control               550 ps max, 0 ps min
 ============ ========================================================== ==========
 
-In the first full pass (``make check-port-budgets`` on ``top-route-1``)
-slices 0 and 1 met the 550 ps late budget in their placed contexts and slices
-2 and 3 took up to 1,126 ps, because the tree left their clock pins
-unbuffered. The check has not yet been run on the top of this pass.
+``make check-port-budgets`` times each slice's pins in its placed context of
+the routed top (``slice-route-6`` in ``top-route-5``, flat, extracted) and
+takes the part of each hop outside the slice against the 550 ps late and 0 ps
+early budgets. It fails:
+
+======== ============================== ================================
+slice    late, SS (worst pin, outside)  early, worst of SS and FF
+======== ============================== ================================
+0        ``cmd_data[143]``, 423.6 ps    ``ret_data[185]``, -154.9 ps (FF)
+1        ``rdr_valid``, 412.3 ps        ``rdr_data[32]``, -113.7 ps (SS)
+2        ``cmd_data[85]``, 699.0 ps     ``scan_in[1]``, +9.3 ps (FF)
+3        ``cmd_data[260]``, 968.0 ps    ``scan_in[0]``, -2.1 ps (FF)
+======== ============================== ================================
+
+Slices 2 and 3 take the command bus over the long leg late: the bus leaves
+the bend's register on a gated branch whose clock wire the slew repair
+buffered, and the wires over slice 1 are longer than the placement estimate.
+Slices 0 and 1 give their outputs to top registers that clock late against
+them, so the early budget fails there. The split of the hop was not changed.
 
 Latency
 -------
@@ -119,7 +134,8 @@ Latency
 hit port, index slice and vertex slice on the routed netlists and counts core
 cycles from the accepting edge to the first beat. All 64 combinations take 24
 cycles, so each of the 16 port and slice pairs measures 24 cycles, within the
-bound of 24 (routed slice ``slice-route-3`` in the routed top ``top-route-1``).
+bound of 24 (routed slice ``slice-route-6`` in the routed top
+``top-route-5``).
 
 ==== ============ ======== ======== ======== ========
 port index slice  vertex 0 vertex 1 vertex 2 vertex 3
@@ -130,13 +146,15 @@ port index slice  vertex 0 vertex 1 vertex 2 vertex 3
 Power and drop
 --------------
 
-The slice draws 30.2 mW at the workload, 21.4 mW of it in its four SRAMs
-(``signoff-slice-4``), and the whole block drew 147 mW in the first full pass
+The slice draws 30.2 mW at the workload, about 21 mW of it in its four SRAMs
+(``signoff-slice-6``), and the whole block drew 147 mW in the first full pass
 (``signoff-top-1``). SRAM power is the specification's estimate: 4.0 mW for
 each 256x128 macro and 0.8 mW for each 64x28 macro. The static drop limit of
 3% is split as 0.5% inside a slice, which feeds from its own M6 pins, and 2.5%
 in the top, which is fed from bump areas on M9 about 40 um apart for each rail
-(61 for VDD and 76 for VSS on this outline).
+(61 for VDD and 76 for VSS on this outline). The slice drops 0.39% (VDD) and
+0.44% (VSS), worst at the east tag macro (``signoff-slice-7``), and the top
+1.47% and 1.60% (``signoff-top-2``).
 
 Cell counts
 -----------
@@ -145,9 +163,11 @@ Cell counts
 level         estimate     this pass      reason
 ============= ============ ============== ========================================
 ``pdi_slice`` 26,000       43,991 synth,  three dequantize lanes (about 6,100 cells
-                           54,809 routed  each) and 9,096 hold buffers on the chains
-``pdi_top``   16,000       18,872 synth,  the crossbars of an 832-bit return bus and
-                           22,899 placed  10,129 hold buffers after the tree
+                           40,562 routed  each) and about 9,000 hold buffers on the
+                           without        chains; the routed count leaves out
+                           buffers        buffers and ties, as sign-off counts
+``pdi_top``   16,000       18,952 synth,  the crossbars of an 832-bit return bus and
+                           26,837 placed  about 11,000 hold buffers after the tree
 ============= ============ ============== ========================================
 
 Open items
@@ -155,9 +175,11 @@ Open items
 
 Each item stands in signoff/pending with its figure and run.
 
-- Slice: static drop 0.62% against 0.5% at the tag macros.
-- Slice: 99.0 ps of clock pin slew at typical on 2 flops of a gated leaf
-  (``signoff-slice-4``), and the placed utilization of 54.35% against 54%.
-- Top: sign-off, flat timing, port budgets and latency on the netlists of this
-  pass are not yet run.
+- Slice: the placed utilization of 54.35% against 54%.
+- Slice: setup -0.9 ps at SS on one path (``signoff-slice-7``).
+- Top (``signoff-top-2``): setup -225.7 ps at SS and hold -169.3 ps at FF,
+  243 pins over the slew limit, clock pin slew 104.8 ps at typical and port
+  register skew 51.9 ps. The drop passes at 1.47% and 1.60%.
+- Flat timing and the slice port budgets fail with the top's timing
+  (runs/flat_timing_third.rst and the table above).
 - ECO of the routed top (runs/slice_eco.rst).

@@ -65,6 +65,45 @@ slice-place-4       pdi_slice   placed         --        --         --       -- 
 slice-route-3       pdi_slice   routed         +6.5      0.0        --       0       0     7,164      slice_closure.rst
 signoff-slice-4     pdi_slice   sign-off       +6.4      0.0        +9.6     --      0     7,164      slice_closure.rst
 top-route-2         pdi_top     route, stopped --        --         --       6,154   66    --         top_closure.rst
+slice-place-5       pdi_slice   placed         -2.5      -14.8      --       --      --    6,239      slice_third.rst
+slice-cts-5         pdi_slice   clock tree     +0.5      --         +14.6    --      --    --         slice_third.rst
+slice-route-4       pdi_slice   routed         +13.4     0.0        --       0       0     7,271      slice_third.rst
+signoff-slice-5     pdi_slice   sign-off       +13.4     0.0        +10.0    --      0     7,271      slice_third.rst
+slice-cts-6         pdi_slice   clock tree     +0.4      --         +14.6    --      --    --         slice_third.rst
+slice-route-5       pdi_slice   routed         +5.3      0.0        --       0       0     7,161      slice_third.rst
+signoff-slice-6     pdi_slice   sign-off       +5.3      0.0        +0.7     --      0     7,161      slice_third.rst
+function-top-3      pdi_top     RTL bench      --        --         --       --      --    --         top_third.rst
+mutants-top-4       pdi_top     RTL mutants    --        --         --       --      --    --         top_third.rst
+top-place-6         pdi_top     placed         +46.3     0.0        -12.3    --      --    3,634      top_third.rst
+top-cts-5           pdi_top     clock tree     -61.6     --         -12.2    --      --    --         top_third.rst
+top-grt-3           pdi_top     global route   -131.9    -1,362     --       5,566   --    --         top_third.rst
+top-place-7         pdi_top     placed         -34.2     -98.9      -11.5    --      --    4,426      top_third.rst
+top-cts-6           pdi_top     clock tree     -31.0     --         -12.0    --      --    --         top_third.rst
+top-grt-4           pdi_top     GRT, failed    --        --         --       3,428   --    --         top_third.rst
+top-place-8         pdi_top     placed         -4.0      --         -11.1    --      --    --         top_third.rst
+top-cts-7           pdi_top     clock tree     +1.2      --         +13.1    --      --    --         top_third.rst
+top-grt-5           pdi_top     global route   -259.4    --         --       2,855   --    --         top_third.rst
+top-route-3         pdi_top     route, stopped --        --         --       2,855   8,451 --         top_third.rst
+top-place-9         pdi_top     place, failed  --        --         --       --      --    --         top_third.rst
+top-place-10        pdi_top     placed         +14.8     --         -14.5    --      --    --         top_third.rst
+top-cts-8           pdi_top     clock tree     +0.8      --         +7.2     --      --    --         top_third.rst
+top-grt-6           pdi_top     global route   -177.5    --         --       5,692   --    --         top_third.rst
+top-place-11        pdi_top     placed         -21.5     --         -28.0    --      --    --         top_third.rst
+top-cts-9           pdi_top     clock tree     -88.8     --         -7.3     --      --    --         top_third.rst
+top-grt-7           pdi_top     global route   -201.5    --         -158.8   5,249   --    --         top_third.rst
+top-place-12        pdi_top     placed         -162.3    -232.0     -28.0    --      --    --         top_third.rst
+top-place-13        pdi_top     placed         -7.4      -7.4       -28.1    --      --    --         top_third.rst
+top-cts-10          pdi_top     clock tree     -10.0     --         -4.6     --      --    --         top_third.rst
+top-grt-9           pdi_top     global route   -404.4    --         -25.5    5,285   --    --         top_third.rst
+top-route-4         pdi_top     route, stopped --        --         --       5,285   76    --         top_third.rst
+top-place-14        pdi_top     placed         -4.6      --         -25.5    --      --    --         top_third.rst
+top-cts-11          pdi_top     clock tree     -3.1      --         +14.5    --      --    --         top_third.rst
+top-grt-10          pdi_top     global route   -240.9    --         -139.4   3,343   --    --         top_third.rst
+slice-cts-7         pdi_slice   clock tree     +0.4      --         +14.6    --      --    --         slice_third.rst
+slice-route-6       pdi_slice   routed         --        --         --       0       0     7,161      slice_third.rst
+signoff-slice-7     pdi_slice   sign-off       -0.9      -0.9       +6.1     --      0     7,161      slice_third.rst
+top-route-5         pdi_top     routed         -225.7    -34,139    --       3,343   0     --         top_third.rst
+signoff-top-2       pdi_top     sign-off       -225.7    -34,140    -169.3   --      TOPDRC --        top_third.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts
