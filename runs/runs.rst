@@ -103,7 +103,7 @@ slice-cts-7         pdi_slice   clock tree     +0.4      --         +14.6    -- 
 slice-route-6       pdi_slice   routed         --        --         --       0       0     7,161      slice_third.rst
 signoff-slice-7     pdi_slice   sign-off       -0.9      -0.9       +6.1     --      0     7,161      slice_third.rst
 top-route-5         pdi_top     routed         -225.7    -34,139    --       3,343   0     --         top_third.rst
-signoff-top-2       pdi_top     sign-off       -225.7    -34,140    -169.3   --      TOPDRC --        top_third.rst
+signoff-top-2       pdi_top     sign-off       -225.7    -34,140    -169.3   --      0     --         top_third.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

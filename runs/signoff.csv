@@ -17,16 +17,17 @@ pdi_slice,wire_length_um,273402
 pdi_top,bench_latency_max_cycles,24
 pdi_top,bench_latency_spread_cycles,0
 pdi_top,bench_prims_per_kcycle,1000
-pdi_top,cell_area_um2,4717.23
-pdi_top,core_area_um2,179062
-pdi_top,die_area_um2,180844
-pdi_top,excepted_endpoints,1944
-pdi_top,exceptions,14
-pdi_top,hold_slack_ns,-0.02675
+pdi_top,cell_area_um2,5852.15
+pdi_top,core_area_um2,179756
+pdi_top,die_area_um2,181447
+pdi_top,excepted_endpoints,2232
+pdi_top,exceptions,16
+pdi_top,hold_slack_ns,-0.169319
 pdi_top,max_delays_ns,1
+pdi_top,multicycles,3
 pdi_top,period_ns,1
-pdi_top,power_mw,147.059
-pdi_top,setup_slack_ns,-0.366272
-pdi_top,synth_cells,18872
-pdi_top,timed_endpoints,27362
-pdi_top,wire_length_um,908736
+pdi_top,power_mw,149.098
+pdi_top,setup_slack_ns,-0.22573
+pdi_top,synth_cells,18946
+pdi_top,timed_endpoints,27358
+pdi_top,wire_length_um,1.09403e+06

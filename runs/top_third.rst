@@ -150,3 +150,22 @@ at 861 ps while the register tree's mean is 552 ps. The same skew between
 branches gives the hold misses at FF (-168.0 ps on a scan path of the return
 crossbar). Keeping the post-tree repair off the clock nets, and giving the
 fill path a register at the bend, are the next fixes.
+
+Sign-off (signoff-top-2)
+------------------------
+
+``signoff run signoff/pdi_top.toml`` on ``top-route-5`` with the slice of
+``slice-route-6``: 24 checks pass, among them DRC, LVS, routing, the drop
+(1.47% VDD, 1.60% VSS, against 4.00% in ``signoff-top-1``), equivalence,
+gate-level simulation, coverage and mutants. Open::
+
+    fail setup/func/SS: -0.22573 ns (at least 0), u_ret_xbar/beat_port[0]$_DFFE_PP_/QN to u_ret_xbar/vtxp_data[405]$_DFFE_PP_/D; 519 of 12897 endpoints miss
+    fail hold/func/FF: -0.16932 ns (at least 0), u_ret_xbar/beat_data[655]$_DFFE_PP_/QN to u_ret_xbar/beat_data[49]$_DFFE_PP_/SI; 655 of 12862 endpoints miss
+    fail slew/func/SS: 243 pins over; worst u_redirect/wire14480/A 1.4 ns (at most 0.32)
+    fail slew/func/TT: 104.81 ps (at most 60), u_redirect/g_queue[3].u_queue/entry[3][32]$_DFFE_PP_/CLK; 22 of 5580 pins over
+    fail port_skew/func/SS/core_clk: 0.051877 ns (at most 0.05), u_ret_xbar/vtxp_data[652]$_DFFE_PP_/CLK at 0.4945, mean 0.5464; 21 of 1573 port registers over
+
+The run ended SIGNOFF FAIL because the pending row for the drop had nothing
+left to cover (the row is removed), and ``levels`` stays open while the slice
+is not signed off. The run was made before commit b2afe82, which rewrites the
+L2 port's assertion; the netlists do not change with it.

@@ -73,7 +73,10 @@ the specification's figures.
 RTL freeze was declared at commit `8b12fc3`. One RTL change followed, in
 this pass: the L2 port takes a slice's held miss address one cycle after
 `miss_valid`, so that the path from slice 3 has two cycles (commit `5bb18c0`,
-runs/top_third.rst). The bench, coverage and mutants were run again on it.
+with its assertion rewritten in `b2afe82`, runs/top_third.rst). The bench,
+coverage and mutants were run again on it. The routed figures below come from
+the flow of commit `4dc960c` with the RTL of `5bb18c0`; `b2afe82` changes an
+assertion and a check script only.
 
 Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
