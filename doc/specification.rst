@@ -313,7 +313,11 @@ on the short leg's notch edge, at the west end of the spine. The vertex outputs
 leave on the bend's west edge. The L2 port and the AHB interface are on the east
 end of the short leg. Global placement draws the L2 port toward the slices it
 serves, so its cells are moved into the leg's end after global placement,
-beside their pins.
+beside their pins. A fill beat then needs a cycle of its own for the 450 um
+from the end to the bend, so the redirect stage registers the beat and the
+L2 port's early flag before its arbiter and the command bus register. The
+flag still leads the beat by one cycle, and a fill reaches its slice one
+cycle later than it would from an L2 port beside the bend.
 
 Power
 -----

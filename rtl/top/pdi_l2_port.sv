@@ -114,9 +114,9 @@ module pdi_l2_port (
   assign accept = rsp_valid & requested[rsp_id] & ~beat_done[rsp_id][rsp_beat];
   assign last = beat_done[rsp_id][~rsp_beat];
 
-  // The command bus register is loaded from the fill register one cycle
-  // after acceptance; the redirect stage sees this flag early enough to leave
-  // that slot free.
+  // The redirect stage registers the fill beat and this flag alike, so the
+  // flag still reaches its arbiter one cycle ahead of the beat and leaves
+  // the command bus slot free.
   assign fill_soon = rsp_valid;
 
   // miss state of each slice

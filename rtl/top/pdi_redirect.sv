@@ -60,6 +60,34 @@ module pdi_redirect (
   cmd_rdr_t         redirect;
   cmd_fill_t        fill;
 
+  logic             fill_soon_q;
+  logic             fill_valid_q;
+  logic [1:0]       fill_slice_q;
+  logic             fill_beat_q;
+  logic [255:0]     fill_data_q;
+
+  // fill beats from the short leg's end
+  // The L2 port sits 450 um away at the end of the short leg, so its fill
+  // beat and the flag ahead of it get a register here before the arbiter and
+  // the command bus register. The flag keeps its one-cycle lead.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_soon_q <= 1'b0;
+      fill_valid_q <= 1'b0;
+    end else begin
+      fill_soon_q <= fill_soon;
+      fill_valid_q <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      fill_slice_q <= fill_slice;
+      fill_beat_q <= fill_beat;
+      fill_data_q <= fill_data;
+    end
+  end
+
   // redirect queues
   for (genvar k = 0; k < 4; k++) begin : g_queue
     pdi_rdr_queue u_queue (
@@ -80,7 +108,7 @@ module pdi_redirect (
   pdi_rr_arbiter u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (eligible & {4{~(table_en | fill_soon)}}),
+    .request (eligible & {4{~(table_en | fill_soon_q)}}),
     .advance (pick),
     .grant   (grant)
   );
@@ -184,8 +212,8 @@ module pdi_redirect (
   assign redirect.ray_tag = pending.ray_tag;
 
   assign fill.unused = '0;
-  assign fill.beat = fill_beat;
-  assign fill.data = fill_data;
+  assign fill.beat = fill_beat_q;
+  assign fill.data = fill_data_q;
 
   // command bus register
   always_ff @(posedge clk) begin
@@ -193,19 +221,19 @@ module pdi_redirect (
       cmd_valid <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        cmd_valid[k] <= fill_valid ? (fill_slice == 2'(k)) : (pending_valid & (pending_slice == 2'(k)));
+        cmd_valid[k] <= fill_valid_q ? (fill_slice_q == 2'(k)) : (pending_valid & (pending_slice == 2'(k)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_valid | pending_valid) begin
-      cmd_fill <= fill_valid;
-      cmd_data <= fill_valid ? fill : redirect;
+    if (fill_valid_q | pending_valid) begin
+      cmd_fill <= fill_valid_q;
+      cmd_data <= fill_valid_q ? fill : redirect;
     end
   end
 
   // A fill's slot is announced a cycle ahead, so it never meets a redirect.
-  assert property (@(posedge clk) disable iff (!rst_n) !(fill_valid && pending_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_valid_q && pending_valid));
 
 endmodule
