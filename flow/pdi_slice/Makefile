@@ -135,7 +135,7 @@ write-abstract:
 # Core size for 54% from the synthesized netlist; the result goes into
 # config.mk by hand, so that a new synthesis never moves the floorplan.
 size: synth
-	@$(RUN) SIZE_DIE_WIDTH=136.08 SIZE_MARGIN=1.08 SIZE_UTILIZATION=54 SIZE_GROWTH=1.00 \
+	@$(RUN) SIZE_DIE_WIDTH=136.08 SIZE_MARGIN=1.08 SIZE_UTILIZATION=54 SIZE_GROWTH=1.01 \
 	  RUN_SCRIPT=$(COMMON)/size_core.tcl RUN_LOG_NAME_STEM=size_core
 
 report: 

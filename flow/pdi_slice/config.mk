@@ -54,12 +54,14 @@ export SYNC_RESET = core_rst_n 1
 # Near square at 54% utilization (make size at a width of 136.08 um): 6,186
 # um2 of cells with the flops at their scan twins' area, 2,985 um2 of SRAMs
 # and the taps, over a core whose height is a whole number of 2.16 um steps
-# (rows and M4 tracks). The width is a whole number of 0.432 um steps, so the
+# (rows and M4 tracks). The cells are counted 1% larger than synthesis gives
+# them, for the test control trees and the slew repair of placement, which
+# put a core sized without that growth at 54.35% (slice-place-5). The width is a whole number of 0.432 um steps, so the
 # slices stay on the top's site and M5 grid. A square slice keeps the L near
 # 2 to 1 and slice 3 close to the bend, and the 84 + 6 um macro stacks still
 # fit the east and west edges.
-export DIE_AREA = 0 0 136.08 129.60
-export CORE_AREA = 1.08 1.08 135.00 128.52
+export DIE_AREA = 0 0 136.08 131.76
+export CORE_AREA = 1.08 1.08 135.00 130.68
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macro_placement.tcl
 export MACRO_HALO = 2.16
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
@@ -102,5 +104,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMA
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -apply_ndr full
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# The clock leaf step and routing took 0.9 ps from a path that the repair had
+# left at its limit (signoff-slice-7), so setup is repaired 10 ps beyond it.
+export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
