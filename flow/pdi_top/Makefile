@@ -89,7 +89,7 @@ check-selftest:
 
 cts: place
 	@$(STAGE) cts $(RESULTS)/4_cts.odb \
-	  $(STAMPS)/place $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(TOP)/align_repeaters.tcl \
+	  $(STAMPS)/place $(TOP)/pre_cts.tcl $(TOP)/post_cts.tcl $(TOP)/clock_leaves.tcl $(TOP)/align_repeaters.tcl \
 	  $(TOP)/clock_distribution.tcl $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc \
 	  $(SLICE_VIEWS)/pdi_slice_slow.lib $(CTS_SETTINGS) -- \
 	  $(ORFS) do-cts

@@ -22,7 +22,7 @@ set ::pdi_top::site_width [[lindex [$block getRows] 0] getSpacing]
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
-set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
+set chain_master [$db findMaster BUFx12_ASAP7_75t_L]
 
 # Twice spaced on M5 to M7, at the normal width: a double-width wire meets its
 # vias and pins with jogs that the kit's rect-only rule forbids (57 router

@@ -100,10 +100,19 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-# Small leaf clusters keep the clock pin slew under the kit's 60 ps.
-export CTS_CLUSTER_SIZE = 16
-export CTS_CLUSTER_DIAMETER = 35
+# Small leaf clusters keep the clock pin slew under the kit's 60 ps. Leaves
+# of 16 sinks over 35 um spanned up to 74 um once placed and reached 165 ps
+# at SS with the global routes (top-cts-13), so the top's are smaller.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 25
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+# The tree builder puts the 95 clock gates on a tree of their own, as macros,
+# and by default clusters them four at a time over up to 272 um: one gate of
+# the return crossbar hung 160 um from its leaf buffer (top-cts-11). Gate
+# clusters are kept as tight as the register leaves.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -macro_clustering_size 4 \
+  -macro_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)}
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

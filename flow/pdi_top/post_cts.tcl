@@ -1,6 +1,7 @@
 # Descriptor table clock pins onto the register tree: the leaf net of the
 # nearest flop whose clock comes from the root through tree buffers alone,
-# with no clock gate on the way
+# with no clock gate on the way. A clock gate's own net is no leaf: in
+# top-cts-11 the low table hung on a gate's 130 um input wire.
 proc ungated_leaf {net root} {
   for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
     foreach bterm [$net getBTerms] {
@@ -20,6 +21,11 @@ proc ungated_leaf {net root} {
   return 0
 }
 
+# Far clock sinks onto near nets of their own tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+source $::env(TOP_FLOW)/clock_leaves.tcl
+
 set block [ord::get_db_block]
 set leaves {}
 foreach entry $::ram_clock_pins {
@@ -30,7 +36,7 @@ foreach entry $::ram_clock_pins {
   set best_distance 1e18
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [$master getType] ne "CORE"} {
+    if {![$master isSequential] || [$master getType] ne "CORE" || [string match ICG* [$master getName]]} {
       continue
     }
     set clock [$inst findITerm CLK]
@@ -83,13 +89,51 @@ source $::env(TOP_SDC)
 
 # Slew and capacitance once the channel cells stand under their pins
 # Aligning moves repeaters away from where the repair put them, so the nets
-# are repaired again and the new cells aligned in turn.
+# are repaired again and the new cells aligned in turn. The clock nets are
+# kept out of this repair: it buffered the wires of gated branches after the
+# tree had balanced them (top-cts-11).
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue {}
+  foreach port {core_clk fab_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[lsearch -exact $nets $net] >= 0} {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG)} $name]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set held [clock_nets]
+foreach net $held {
+  $net setDoNotTouch 1
+}
+utl::info FLW 983 "Clock nets held during the slew repair: [llength $held]"
 source $::env(TOP_FLOW)/align_repeaters.tcl
 detailed_placement
 estimate_parasitics -placement
 repair_design_helper
 source $::env(TOP_FLOW)/align_repeaters.tcl
 detailed_placement
+foreach net $held {
+  $net setDoNotTouch 0
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
