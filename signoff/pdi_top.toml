@@ -2,10 +2,14 @@ include = ["signoff/pdi_top.limits.toml", "signoff/pdi_top_bumps.toml"]
 design = "designs/pdi_top.json"
 patience = 4
 
+# The flow variant: base, or eco for the database after the ECO stage
+[vars]
+variant = "base"
+
 [files]
 synth = "build/pdi_top/results/asap7/pdi_top/base/1_2_yosys.v"
-odb = "build/pdi_top/results/asap7/pdi_top/base/6_final.odb"
-gds = "build/pdi_top/results/asap7/pdi_top/base/6_final.gds"
+odb = "build/pdi_top/results/asap7/pdi_top/$variant/6_final.odb"
+gds = "build/pdi_top/results/asap7/pdi_top/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

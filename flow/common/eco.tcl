@@ -69,7 +69,14 @@ unset_case_analysis [all_inputs]
 repair_design
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+
+# Setup, then hold, with the extracted parasitics
+# The slice's last setup miss came from the clock leaf step after the
+# tree's repair (signoff-slice-7), so only the routed database shows it.
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0
+report_worst_slack -max
+report_worst_slack -min
 
 # A resized cell may no longer fit between its neighbours, so it is released
 set released {}

@@ -31,7 +31,8 @@ foreach dir $argv {
     lappend failures "$session did not run"
     continue
   }
-  foreach key {setup_wns setup_tns hold_wns hold_tns unannotated registers_clocked registers_without_clock} {
+  foreach key {setup_wns setup_tns hold_wns hold_tns unannotated registers_clocked registers_without_clock
+      setup_crossing hold_crossing} {
     if {![dict exists $figures $key]} {
       lappend failures "$session has no $key"
       dict set figures $key unparsed
@@ -42,6 +43,15 @@ foreach dir $argv {
       $session $setup_wns $setup_tns $hold_wns $hold_tns]
     puts [format "flat-timing: %-11s unannotated drivers %s (%s more without load), registers clocked %s, without clock %s" \
       $session $unannotated $unannotated_without_load $registers_clocked $registers_without_clock]
+  }
+  foreach side {setup hold} {
+    lassign [dict get $figures ${side}_crossing] crossing failing worst total
+    if {![string is integer -strict $crossing] || ![string is integer -strict $total]} {
+      lappend failures "$session $side crossing count unparsed"
+      continue
+    }
+    puts [format "flat-timing: %-11s %-5s %d of %d endpoints have their worst path across a slice boundary, %s failing, worst %s" \
+      $session $side $crossing $total $failing $worst]
   }
   foreach side {setup hold} {
     for {set index 1} {[dict exists $figures ${side}_path_$index]} {incr index} {

@@ -178,6 +178,49 @@ foreach {side delay} {setup max hold min} {
   }
 }
 
+# Paths across a slice boundary
+# Each endpoint's worst path counts once. It crosses when one of its pins
+# lies in another level than its startpoint, so a path from a slice through
+# the bend back into the same slice counts too.
+proc level_of {name} {
+  foreach slice $::env(FLAT_SLICES) {
+    if {[string match "$slice/*" $name]} {
+      return $slice
+    }
+  }
+  return top
+}
+foreach {side delay} {setup max hold min} {
+  set total 0
+  set crossing 0
+  set failing 0
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    incr total
+    set level [level_of [get_full_name [get_property $path startpoint]]]
+    set crosses 0
+    foreach point [get_property $path points] {
+      if {[level_of [get_full_name [get_property $point pin]]] ne $level} {
+        set crosses 1
+        break
+      }
+    }
+    if {!$crosses} {
+      continue
+    }
+    incr crossing
+    set slack [get_property $path slack]
+    if {$slack < 0} {
+      incr failing
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  figure ${side}_crossing "$crossing $failing [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $total"
+}
+
 # Clocks at the registers
 # The latency helper of the constraints finds each register's active edge.
 # A register that it leaves out, other than an SRAM, sees no clock on that
