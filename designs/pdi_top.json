@@ -26,7 +26,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=xbar",
+      "+test=xbar,buffers",
       "+test=fill",
       "+test=miss",
       "+test=errors",

@@ -977,7 +977,12 @@ module pdi_tb;
     return int'($floor((to - FAB_PHASE) / FAB_PERIOD + 1.0e-6)) - int'($floor((from - FAB_PHASE) / FAB_PERIOD + 1.0e-6));
   endfunction
 
+  // A run that follows another in the same simulation finds both resets released.
+  bit started = 1'b0;
+
   task automatic start_run(real length = 100.0);
+    if (started) return;
+    started = 1'b1;
     #(length);
     fab_rst_n = 1'b1;
     #(3.1);
@@ -1114,6 +1119,95 @@ module pdi_tb;
     end
     busy_at_end = port_outstanding[0] + port_queue[0].size();
     if (busy_at_end == 0) fail("port 0 backlog gone before the port 1 hits ended");
+    finish_traffic();
+  endtask
+
+  // run: buffers
+
+  localparam int BUFFER_ROUNDS = 24;
+  localparam int BUFFER_SLICE = 0;
+  localparam int BUFFER_BACKLOG = 8;
+
+  // the skip-th entry of a pool whose hit names the given vertex block, counted round the pool
+  function automatic int vertex_entry(int pool, logic [35:0] block, int skip);
+    int found [$];
+    for (int n = 0; n < pool_count[pool]; n++)
+      if (entry_vertex(pool_first[pool] + n) == block) found.push_back(pool_first[pool] + n);
+    if (found.size() == 0) begin
+      fail($sformatf("pool %0d has no hit on vertex block %h", pool, block));
+      return pool_first[pool];
+    end
+    return found[skip % found.size()];
+  endfunction
+
+  function automatic int slice_backlog(logic [35:0] blocks [$]);
+    int users = 0;
+    foreach (blocks[n]) if (block_users.exists(blocks[n])) users += block_users[blocks[n]];
+    return users;
+  endfunction
+
+  // Waits until the traffic has drained and returns the most hits that were outstanding at once
+  // on the given vertex blocks.
+  task automatic watch_backlog(logic [35:0] blocks [$], output int peak, input int limit = 20000);
+    int waited = 0;
+    peak = 0;
+    while (traffic_pending() && waited < limit && !finished) begin
+      core_wait(1);
+      waited++;
+      if (slice_backlog(blocks) > peak) peak = slice_backlog(blocks);
+    end
+  endtask
+
+  task automatic run_buffers();
+    logic [35:0] blocks [$];
+    int peak;
+
+    start_run();
+    commit_set(SET_BASE);
+    warm(POOL_WORKLOAD);
+    clear_request_counts();
+
+    // the vertex blocks of one slice, each with a width and descriptor of its own
+    for (int n = 0; n < pool_count[POOL_WORKLOAD]; n++) begin
+      logic [35:0] block = entry_vertex(pool_first[POOL_WORKLOAD] + n);
+      bit known = 1'b0;
+      foreach (blocks[k]) if (blocks[k] == block) known = 1'b1;
+      if (block[1:0] == BUFFER_SLICE[1:0] && !known) blocks.push_back(block);
+    end
+    if (blocks.size() < 3) fail($sformatf("bench: only %0d vertex blocks in slice %0d", blocks.size(), BUFFER_SLICE));
+
+    // Port 0 sends runs of three hits on one block of the slice, each run followed by a hit for
+    // another vertex slice, which then competes for the same port. Ports 2 and 3 drop single
+    // hits on the other blocks in between, so fetches of other blocks wait for a buffer while
+    // every buffer holds a primitive that its port has not yet taken.
+    port_gap[2] = 40;
+    port_gap[3] = 60;
+    for (int r = 0; r < BUFFER_ROUNDS; r++) begin
+      for (int k = 0; k < 3; k++) issue(0, vertex_entry(POOL_WORKLOAD, blocks[r % blocks.size()], 3 * r + k));
+      issue(0, find_entry(POOL_WORKLOAD, r % 4, (BUFFER_SLICE + 1 + r % 3) % 4, r / 4 % 4));
+      issue(2, vertex_entry(POOL_WORKLOAD, blocks[(r + 1) % blocks.size()], r));
+      issue(3, vertex_entry(POOL_WORKLOAD, blocks[(r + 2) % blocks.size()], r + 5));
+    end
+    watch_backlog(blocks, peak);
+    drain();
+    $display("buffers: up to %0d hits outstanding on the vertex blocks of slice %0d from port 0", peak, BUFFER_SLICE);
+    if (peak < BUFFER_BACKLOG)
+      fail($sformatf("only %0d hits outstanding at once on slice %0d, too few to keep its three buffers full", peak, BUFFER_SLICE));
+    check_counters();
+
+    // All four ports on one block, then on the next, so that primitives of every port share the
+    // slice's buffers and a grant often frees a buffer other than the oldest.
+    port_gap[2] = 0;
+    port_gap[3] = 0;
+    for (int r = 0; r < BUFFER_ROUNDS; r++)
+      for (int p = 0; p < PORTS; p++)
+        issue(p, vertex_entry(POOL_WORKLOAD, blocks[(r / 4) % blocks.size()], 4 * r + p));
+    watch_backlog(blocks, peak);
+    $display("buffers: up to %0d hits outstanding on the vertex blocks of slice %0d from four ports", peak, BUFFER_SLICE);
+    if (peak < BUFFER_BACKLOG)
+      fail($sformatf("only %0d hits outstanding at once on slice %0d from four ports", peak, BUFFER_SLICE));
+
+    if (l2_request_count.num() != 0) fail("L2 requests while every block was resident");
     finish_traffic();
   endtask
 
@@ -2106,8 +2200,28 @@ module pdi_tb;
 
   real watchdog_ns = 200000.0;
 
+  task automatic run_named(string name);
+    case (name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "xbar": run_xbar();
+      "buffers": run_buffers();
+      "fill": run_fill();
+      "miss": run_miss();
+      "errors": run_errors();
+      "normals": run_normals();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_fab": run_reset_fab();
+      "reset_sweep": run_reset_sweep();
+      "reset_min": run_reset_min();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
   initial begin
     int seed = 1;
+    int first = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("max_failures=%d", max_failures));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -2127,21 +2241,13 @@ module pdi_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "xbar": run_xbar();
-      "fill": run_fill();
-      "miss": run_miss();
-      "errors": run_errors();
-      "normals": run_normals();
-      "registers": run_registers();
-      "reset_core": run_reset_core();
-      "reset_fab": run_reset_fab();
-      "reset_sweep": run_reset_sweep();
-      "reset_min": run_reset_min();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    // runs named with commas follow each other (+test=xbar,buffers)
+    for (int n = 0; n <= test_name.len(); n++) begin
+      if (n == test_name.len() || test_name[n] == ",") begin
+        run_named(test_name.substr(first, n - 1));
+        first = n + 1;
+      end
+    end
 
     if (!finished) begin
       drain();

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 RUNS=(
   "+test=workload"
   "+test=latency"
-  "+test=xbar"
+  "+test=xbar,buffers"
   "+test=fill"
   "+test=miss"
   "+test=errors"
