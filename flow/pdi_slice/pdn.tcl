@@ -17,10 +17,12 @@ add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# One more M6 pair across the middle of the tag macros, which sit in the top
-# band between two pairs of the 5.4 um pattern. Their M5 pairs met only the
-# pair near the band's top, and that pair's V5 cuts carried most of the drop
-# left at the tag macros (0.62% in signoff-slice-4).
+# Two more M6 pairs across the tag macros, at a quarter and three quarters of
+# their height. The tag macros draw their current through the V5 cuts where
+# their M5 pairs meet M6, and a 6 um macro in the top band meets at most one
+# pair of the 5.4 um pattern: 0.62% of drop with that one pair
+# (signoff-slice-4), and 0.57% once the taller slice put its one extra pair
+# across the middle right on top of a pattern pair (signoff-slice-8).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -28,9 +30,12 @@ foreach inst [$block getInsts] {
     set tag_box [$inst getBBox]
   }
 }
-set tag_middle [expr {([$tag_box yMin] + [$tag_box yMax]) / 2.0 / $dbu - [[$block getCoreArea] yMin] / double($dbu)}]
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {$tag_middle - 0.336}] \
-  -number_of_straps 1
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+foreach fraction {0.25 0.75} {
+  set tag_y [expr {([$tag_box yMin] + $fraction * ([$tag_box yMax] - [$tag_box yMin])) / $dbu - $core_bottom}]
+  add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {$tag_y - 0.336}] \
+    -number_of_straps 1
+}
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
