@@ -141,6 +141,24 @@ foreach inst $changed {
 }
 set changed_nets [dict size $taken]
 
+# Nets that the route stage left with a violation
+# The router's own passes stop around them, so they are routed again here.
+set violating 0
+if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]} {
+  set report [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $report] \n] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $taken $name]} {
+        dict set taken $name $net
+        incr violating
+      }
+    }
+  }
+  close $report
+}
+utl::info FLW 974 "ECO: $violating nets with a violation of the route stage taken up."
+
 # Nets with a wire joint on a gcell line over one of their own pins
 # The router takes every such pin into the tile that ends on that line, even
 # when all of the pin's access points lie in the next tile, and then stops

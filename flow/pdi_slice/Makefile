@@ -100,6 +100,7 @@ eco: finish
 
 eco-run:
 	@$(ORFS) FLOW_VARIANT=eco run ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
+	  ECO_DRC_REPORT=$(WORK)/reports/asap7/pdi_slice/base/5_route_drc.rpt \
 	  ECO_SDC=$(ROOT)/sdc/pdi_slice.sdc ECO_RESULTS=$(ECO_RESULTS) \
 	  RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=eco
 	@$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
