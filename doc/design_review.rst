@@ -336,7 +336,7 @@ runs/top_closure.rst, runs/top_grid.rst, runs/slice_eco.rst).
      - The stage also takes up nets whose wire joint lies on a gcell line
        over their own pin, which the router cannot reach from inside a tile.
      - ``slice-eco-4``: 0 router violations; the top's ECO is still open
-       (``top-eco-1`` to ``top-eco-4``)
+       (``top-eco-1`` to ``top-eco-5``)
    * - 28
      - The flow left ``scan_en`` and ``test_mode`` free in func, so repair
        chased scan enable paths at 1 GHz that sign-off never times.
@@ -425,10 +425,13 @@ were read path by path (runs/slice_third.rst, runs/top_third.rst).
        far slower than the placement estimate (-404.4 ps against -7.4 ps),
        and the route stage's repair cannot read CUGR's routes (RSZ-0074).
      - serious
-     - Open. The routed top follows the global routes (-225.7 ps in the
-       flow's extraction and in sign-off). A register at the bend for the
-       fill and a top ECO that routes are the next fixes.
-     - ``top-route-5``, ``signoff-top-2`` (open)
+     - The redirect stage registers the fill beat and its early flag
+       (commit b03c211), so the fill has a cycle of its own for the 450 um.
+       The route stage's repair stays off; the top's ECO repairs slew, setup
+       and hold on the routed database.
+     - ``function-top-4``, ``mutants-top-5``; ``top-cts-13``: global-route
+       TNS -2,305 ps against -52,022 ps; the top's ECO still does not route
+       (``top-eco-5``)
    * - 37
      - The slew repair after the top's tree buffered the clock wires of gated
        branches (``max_length17598``, ``wire17597`` in front of the return
@@ -436,9 +439,14 @@ were read path by path (runs/slice_third.rst, runs/top_third.rst).
        register mean: setup -225.7 ps, hold -169.3 ps, port register skew
        51.9 ps.
      - serious
-     - Open. The repair after the tree must leave clock nets alone, or the
-       gated branches must be balanced again after it.
-     - ``signoff-top-2``, runs/flat_timing_third.rst (open)
+     - The buffers came from the tree builder's own repair of a 160 um
+       wire: it clusters the clock gates as macros over up to 272 um, and
+       the table's clock pin was then hung on the gate's input. Gates are
+       now clustered over 25 um, far sinks move to a near net of their own
+       tree, the table clocks go only to a flop's leaf, and the slew repair
+       after the tree leaves clock nets alone (row 39).
+     - ``top-cts-13`` and ``top-cts-14`` (runs/top_fourth.rst),
+       ``signoff-top-3``
    * - 38
      - Double-width clock wires on M5 and M6 met their vias with jogs that
        the rect-only rule forbids; the detailed route stalled at 76
@@ -447,3 +455,59 @@ were read path by path (runs/slice_third.rst, runs/top_third.rst).
      - The distribution is twice spaced at the normal width.
      - ``top-route-5``: 0 violations
 
+Findings of the fourth pass
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - The tree builder put the top's 95 clock gates on a macro tree,
+       clustered four at a time over up to 272 um, so a return crossbar gate
+       hung 160 um from its leaf and its registers clocked 300 ps late
+       (setup -225.7 ps and hold -169.3 ps in ``signoff-top-2``).
+     - serious
+     - Gate clusters of 25 um (``-macro_clustering_max_diameter``), leaves of
+       12 sinks over 25 um, and clock_leaves.tcl for the sinks still far
+       from their driver.
+     - ``top-cts-13`` and ``top-cts-14``: global-route setup -63.0 ps and
+       TNS -356.9 ps; ``signoff-top-3``: setup misses on 2 endpoints of one
+       command bus net, against 519
+   * - 40
+     - The fill path from the L2 port at the short leg's end crossed 450 um
+       into the command bus register in one cycle (-404.4 ps at global
+       route).
+     - serious
+     - A register stage in the redirect stage for the fill beat and its
+       early flag; a fill reaches its slice one cycle later.
+     - ``function-top-4`` (bench and coverage), ``mutants-top-5``
+   * - 41
+     - In the slice one row taller, the extra M6 pair across the middle of
+       the tag macros fell on a pair of the 5.4 um pattern, so one pair fed
+       each tag macro (0.57% of drop against 0.5%).
+     - minor
+     - Two pairs across the tag macros, at a quarter and three quarters of
+       their height.
+     - ``signoff-slice-9``: 0.38%
+   * - 42
+     - The slice was placed at 54.35% against 54%, since the test control
+       trees and the slew repair add about 0.6 points to the sizing.
+     - minor
+     - One more 2.16 um row (136.08 x 131.76 um, 17,930 um2), the sizing
+       counting the cells 1% larger.
+     - ``make check-utilization`` on ``slice-route-8``: 53.38% placed
+   * - 43
+     - The route stage left one short on M6 between a top net and slice 0's
+       edge, which the router's late passes did not clear.
+     - minor
+     - The ECO stage routes again every net that the route stage's report
+       names.
+     - Open: ``top-eco-5`` took the net up, but its route stopped at 278
+       violations, where FastRoute's incremental guides cross the slices
+       (row 27); ``signoff-top-3`` keeps the short

@@ -18,7 +18,7 @@ checksum, size and the flow stage and commit that wrote it.
 view            pdi_top                                             pdi_slice
 =============== =================================================== ===========================================
 GDS             ``6_final.gds``, with the slices' own layout         ``6_final.gds``
-LEF             ``pdi_top.lef``, the L outline with the notch        ``pdi_slice.lef``, 136.08 x 129.60 um
+LEF             ``pdi_top.lef``, the L outline with the notch        ``pdi_slice.lef``, 136.08 x 131.76 um
                 obstructed
 Liberty         ``pdi_top_{slow,typical,fast}.lib``                   ``pdi_slice_{slow,typical,fast}.lib``
 netlist         ``6_final.v``                                        ``6_final.v``
@@ -108,24 +108,26 @@ slice, each  command bus, return beats, L2 fill, control               550 ps ma
 ============ ========================================================== ==========
 
 ``make check-port-budgets`` times each slice's pins in its placed context of
-the routed top (``slice-route-6`` in ``top-route-5``, flat, extracted) and
+the routed top (``slice-route-8`` in ``top-route-6``, flat, extracted) and
 takes the part of each hop outside the slice against the 550 ps late and 0 ps
 early budgets. It fails:
 
-======== ============================== ================================
-slice    late, SS (worst pin, outside)  early, worst of SS and FF
-======== ============================== ================================
-0        ``cmd_data[143]``, 423.6 ps    ``ret_data[185]``, -154.9 ps (FF)
-1        ``rdr_valid``, 412.3 ps        ``rdr_data[32]``, -113.7 ps (SS)
-2        ``cmd_data[85]``, 699.0 ps     ``scan_in[1]``, +9.3 ps (FF)
-3        ``cmd_data[260]``, 968.0 ps    ``scan_in[0]``, -2.1 ps (FF)
-======== ============================== ================================
+======== =================================== ===================================
+slice    late, worst of SS and FF            early, worst of SS and FF
+======== =================================== ===================================
+0        ``ret_valid``, 351.6 ps             ``rdr_data[44]``, -22.9 ps (SS)
+1        ``req_hit[21]``, 355.5 ps           ``ret_req_port[0]``, -84.9 ps (FF)
+2        ``cmd_data[165]``, 762.3 ps         ``ret_valid``, -33.0 ps (FF)
+3        ``cmd_data[165]``, 1,078.2 ps       ``scan_in[0]``, +7.4 ps (FF)
+======== =================================== ===================================
 
-Slices 2 and 3 take the command bus over the long leg late: the bus leaves
-the bend's register on a gated branch whose clock wire the slew repair
-buffered, and the wires over slice 1 are longer than the placement estimate.
-Slices 0 and 1 give their outputs to top registers that clock late against
-them, so the early budget fails there. The split of the hop was not changed.
+One command bus net, ``cmd_data[165]``, runs from a BUFx5 in the bend over
+slices 1 and 2 without a repeater in their channels, and gives the late
+misses of slices 2 and 3 (17 pins of slice 3 in all). The early misses of
+slices 0 and 1 are hold misses of the top registers that take their return
+requests and redirects. In shift, ``test_mode`` reaches slices 0 and 1 up to
+226.0 ps early and slice 2's ``miss_addr[34]`` 363.2 ps late. The split of
+the hop was not changed.
 
 Latency
 -------
@@ -134,8 +136,8 @@ Latency
 hit port, index slice and vertex slice on the routed netlists and counts core
 cycles from the accepting edge to the first beat. All 64 combinations take 24
 cycles, so each of the 16 port and slice pairs measures 24 cycles, within the
-bound of 24 (routed slice ``slice-route-6`` in the routed top
-``top-route-5``).
+bound of 24 (routed slice ``slice-route-8`` in the routed top
+``top-route-6``).
 
 ==== ============ ======== ======== ======== ========
 port index slice  vertex 0 vertex 1 vertex 2 vertex 3
@@ -147,14 +149,14 @@ Power and drop
 --------------
 
 The slice draws 30.2 mW at the workload, about 21 mW of it in its four SRAMs
-(``signoff-slice-6``), and the whole block drew 147 mW in the first full pass
+(``signoff-slice-9``), and the whole block drew 147 mW in the first full pass
 (``signoff-top-1``). SRAM power is the specification's estimate: 4.0 mW for
 each 256x128 macro and 0.8 mW for each 64x28 macro. The static drop limit of
 3% is split as 0.5% inside a slice, which feeds from its own M6 pins, and 2.5%
 in the top, which is fed from bump areas on M9 about 40 um apart for each rail
-(61 for VDD and 76 for VSS on this outline). The slice drops 0.39% (VDD) and
-0.44% (VSS), worst at the east tag macro (``signoff-slice-7``), and the top
-1.47% and 1.60% (``signoff-top-2``).
+(61 for VDD and 76 for VSS on this outline). The slice drops 0.38% at most,
+at the east tag macro (``signoff-slice-9``), and the top 1.49% (VDD) and
+1.64% (VSS) (``signoff-top-3``).
 
 Cell counts
 -----------
@@ -175,11 +177,13 @@ Open items
 
 Each item stands in signoff/pending with its figure and run.
 
-- Slice: the placed utilization of 54.35% against 54%.
-- Slice: setup -0.9 ps at SS on one path (``signoff-slice-7``).
-- Top (``signoff-top-2``): setup -225.7 ps at SS and hold -169.3 ps at FF,
-  243 pins over the slew limit, clock pin slew 104.8 ps at typical and port
-  register skew 51.9 ps. The drop passes at 1.47% and 1.60%.
+- Slice (``signoff-slice-9``): clock pin slew 76.5 ps at typical on 4 pins,
+  and 52 pins over the slew limit that only sign-off's extraction shows.
+- Top (``signoff-top-3``): setup -274.3 ps at SS on the two endpoints of one
+  command bus net, hold -50.3 ps at FF on 377 endpoints, 443 pins over the
+  slew limit, clock pin slew 77.0 ps at typical and port register skew 75.6
+  ps. The top was built on the views of ``slice-route-7``, so LVS and the
+  macro check fail against the newer slice, and it must be built again.
+- The top's ECO does not route (``top-eco-5``, runs/top_fourth.rst).
 - Flat timing and the slice port budgets fail with the top's timing
-  (runs/flat_timing_third.rst and the table above).
-- ECO of the routed top (runs/slice_eco.rst).
+  (the table above).

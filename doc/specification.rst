@@ -280,24 +280,25 @@ is the south-west corner.
 ============== ================= =============================================================
 region         size (um)         contents
 ============== ================= =============================================================
-slice          136.08 x 129.60   data macros on the east and west edges with their pins
+slice          136.08 x 131.76   data macros on the east and west edges with their pins
                                  facing the logic, tag macros beside the address pins, all
                                  slice pins on the south edge on M5
-bend           137.81 x 181.44   descriptor table, the crossbars, output registers, clock entry
+bend           137.81 x 183.60   descriptor table, the crossbars, output registers, clock entry
 long leg       137.81 wide       slices 1, 2 and 3 north of the bend, 11.88 um channels between
 short leg      50 tall           spine north of slice 0, buffers and wires to the leg's end
-short leg end  25 x 181.44       L2 port registers, the AHB slave and ``fab_clk``
+short leg end  25 x 183.60       L2 port registers, the AHB slave and ``fab_clk``
 ============== ================= =============================================================
 
 The slice holds two data macros of 16.72 x 84 um, two tag macros of 14.63 x 6
 um (2,985 um2 of macros) and, with ``LANES`` = 3, about 43,600 cells. At the
 first synthesis these took 6,186 um2 with every flop counted at its scan twin's
-area. At 54% utilization, with the taps, that needs a core of 17,067 um2. We
-made the slice near square, 133.92 x 127.44 um of core inside a 1.08 um margin,
-because a slice grown only in height (112 x 157.7 um in the first full pass)
+area. At 54% utilization, with the taps and 1% of growth for the test control
+trees and the slew repair of placement, that needs a core of about 17,300
+um2. We made the slice near square, 133.92 x 129.60 um of core inside a 1.08
+um margin, because a slice grown only in height (112 x 157.7 um in the first full pass)
 gave an L of 719 x 251 um, 2.9 to 1, and put slice 3 115 um further from the
-bend. The square slice gives outer edges of 606.96 x 298.94 um, 2.03 to 1, a
-bounding box of 181,444 um2, and its 84 + 2.16 + 6 um macro stacks still fit
+bend. The square slice gives outer edges of 615.60 x 298.94 um, 2.06 to 1, a
+bounding box of 184,030 um2, and its 84 + 2.16 + 6 um macro stacks still fit
 its east and west edges. The core height is a whole number of 2.16 um steps
 (rows and M4 tracks), and the width a whole number of 0.432 um steps, so the
 slices sit on the top's site and M5 grid. Slices 1 to 3 are placed R0 with
@@ -325,9 +326,10 @@ Power
 Each slice has M1 and M2 rails and M5 and M6 straps 5.4 um apart for each
 rail, with its supply pins on M6. The tag macros draw their current from thin
 M4 stripes across a 14.6 um body, so they get M5 pairs of their own every 1.08
-um, and one more M6 pair of each rail crosses the middle of the tag macros. The
-top adds M7 straps and an M8 and M9 mesh that carries power only, fed
-from bump areas on M9 about 40 um apart for each rail. The top's grid is set
+um, and two more M6 pairs of each rail cross the tag macros, at a quarter
+and three quarters of their height. The top adds M7 straps and an M8 and
+M9 mesh that carries power only, fed from bump areas on M9 about 40 um apart
+for each rail. The top's grid is set
 by region. Over slices 1 and 2 the M7 straps stay sparse, to leave M7 to the
 wires of slices 2 and 3, while the bend, the spine and the short leg's end get
 denser straps.

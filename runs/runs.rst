@@ -104,6 +104,21 @@ slice-route-6       pdi_slice   routed         --        --         --       0  
 signoff-slice-7     pdi_slice   sign-off       -0.9      -0.9       +6.1     --      0     7,161      slice_third.rst
 top-route-5         pdi_top     routed         -225.7    -34,139    --       3,343   0     --         top_third.rst
 signoff-top-2       pdi_top     sign-off       -225.7    -34,140    -169.3   --      0     --         top_third.rst
+function-top-4      pdi_top     RTL bench      --        --         --       --      --    --         top_fourth.rst
+mutants-top-5       pdi_top     RTL mutants    --        --         --       --      --    --         top_fourth.rst
+slice-route-7       pdi_slice   routed         +25.7     0.0        --       --      0     7,140      slice_fourth.rst
+signoff-slice-8     pdi_slice   sign-off       +25.7     0.0        +8.0     --      0     7,140      slice_fourth.rst
+top-cts-12          pdi_top     global route   -346.4    -52,022    -68.7    9,679   --    --         top_fourth.rst
+top-cts-13          pdi_top     global route   -81.0     -2,305     -43.3    5,365   --    --         top_fourth.rst
+top-cts-14          pdi_top     global route   -63.0     -357       -41.3    5,281   --    --         top_fourth.rst
+top-cts-15          pdi_top     global route   -103.1    -5,429     -80.4    5,444   --    --         top_fourth.rst
+slice-route-8       pdi_slice   routed         +20.8     0.0        --       --      0     7,138      slice_fourth.rst
+signoff-slice-9     pdi_slice   sign-off       +20.8     0.0        +7.9     --      0     7,138      slice_fourth.rst
+slice-eco-5         pdi_slice   ECO, stopped   --        --         --       --      --    --         slice_fourth.rst
+bench-buffers       both        RTL bench      --        --         --       --      --    --         slice_fourth.rst
+top-route-6         pdi_top     routed         -272.9    -287       --       5,795   1     --         top_fourth.rst
+top-eco-5           pdi_top     ECO, stopped   --        --         --       --      278   --         top_fourth.rst
+signoff-top-3       pdi_top     sign-off       -274.3    -289       -50.3    --      1     --         top_fourth.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

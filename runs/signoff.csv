@@ -2,18 +2,18 @@ name,figure,value
 pdi_slice,bench_latency_max_cycles,24
 pdi_slice,bench_latency_spread_cycles,0
 pdi_slice,bench_prims_per_kcycle,1000
-pdi_slice,cell_area_um2,7161.27
-pdi_slice,core_area_um2,17066.8
-pdi_slice,die_area_um2,17636
+pdi_slice,cell_area_um2,7137.51
+pdi_slice,core_area_um2,17356
+pdi_slice,die_area_um2,17929.9
 pdi_slice,excepted_endpoints,0
 pdi_slice,exceptions,2
-pdi_slice,hold_slack_ns,0.006148
+pdi_slice,hold_slack_ns,0.007948
 pdi_slice,period_ns,1
-pdi_slice,power_mw,30.2497
-pdi_slice,setup_slack_ns,-0.000868
+pdi_slice,power_mw,30.1954
+pdi_slice,setup_slack_ns,0.020806
 pdi_slice,synth_cells,43991
 pdi_slice,timed_endpoints,26766
-pdi_slice,wire_length_um,273402
+pdi_slice,wire_length_um,271924
 pdi_top,bench_latency_max_cycles,24
 pdi_top,bench_latency_spread_cycles,0
 pdi_top,bench_prims_per_kcycle,1000

@@ -6,29 +6,34 @@ reference into the primitive's three vertices, as FP32 positions and normals,
 before shader launch. The top level `pdi_top` is an L-shaped partition around
 four hardened decode slices `pdi_slice`, with 18 SRAM macros in all.
 
-![pdi_top routed, run top-route-5](doc/images/pdi_top_routed.png)
+![pdi_top routed, run top-route-6](doc/images/pdi_top_routed.png)
 
-The routed top (run `top-route-5`): slices 1 to 3 on the long leg with the
+The routed top (run `top-route-6`): slices 1 to 3 on the long leg with the
 11.88 um channels between them, the wires to slices 2 and 3 on M7 over the
 slices below, slice 0 mirrored on the short leg under the spine, the bend
 with the descriptor table, and the L2 port at the short leg's end. Its
 placement with the clock cells is in
 [doc/images/pdi_top_placement.png](doc/images/pdi_top_placement.png), its
-drop map in [doc/images/pdi_top_drop.png](doc/images/pdi_top_drop.png), and
+drop map (`signoff-top-3`) in
+[doc/images/pdi_top_drop.png](doc/images/pdi_top_drop.png), and
 the global-route congestion of an earlier run (`top-cts-4`) in
 [doc/images/pdi_top_congestion.png](doc/images/pdi_top_congestion.png). The
 routed slice (`slice-route-6`) is in
 [doc/images/pdi_slice_routed.png](doc/images/pdi_slice_routed.png), with its
 placement and clock cells in
-[doc/images/pdi_slice_placement.png](doc/images/pdi_slice_placement.png) and
-its drop map in [doc/images/pdi_slice_drop.png](doc/images/pdi_slice_drop.png).
+[doc/images/pdi_slice_placement.png](doc/images/pdi_slice_placement.png), and
+the drop map of `slice-route-8` (`signoff-slice-9`) in
+[doc/images/pdi_slice_drop.png](doc/images/pdi_slice_drop.png).
 
-The design is **not signed off**. The slice misses sign-off by 0.9 ps of
-setup on one path (`signoff-slice-7`), and the project's placed utilization
-(54.35% against 54%). The top is routed to 0 violations and passes LVS, DRC,
-the drop and the function checks, but misses setup by 225.7 ps and hold by
-169.3 ps, with 243 pins over the slew limit (`signoff-top-2`). Every open
-item stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. The slice (`signoff-slice-9`) now passes
+setup, hold, the drop and utilization, and misses on clock pin slew (76.5 ps
+on 4 pins) and on 52 pins over the slew limit that only sign-off's
+extraction shows. The top (`signoff-top-3` on `top-route-6`) misses setup by
+274.3 ps on two endpoints of one command bus net and hold by 50.3 ps, after
+its clock tree was rebuilt; it was routed on the views of `slice-route-7`,
+so its LVS and macro checks fail against the newer slice views and it must be
+built again on them. Every open item stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
@@ -38,30 +43,30 @@ pass has no newer figure, the first full pass's (`signoff-top-1`,
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, blocks resident | >= 1000 primitives per 1000 cycles | 1000 | bench `workload` (`signoff-slice-7`, `signoff-top-2`) |
-| latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`signoff-top-2`) |
-| latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs | `make check-latency` on `slice-route-6` in `top-route-5` |
-| slice outline | <= 18,000 um2, near square | 136.08 x 129.60 um, 17,636 um2 | `signoff-slice-7` |
-| top outline | <= 190,000 um2, outer edges 1.8 to 2.2 | 606.96 x 298.94 um, 181,444 um2, 2.03 to 1 | floorplan check |
-| slice setup, SS, extracted, both modes | >= 0 | -0.9 ps on 1 of 13,082 endpoints (+5.3 ps in `signoff-slice-6`) | `signoff-slice-7` |
-| slice hold, FF, extracted, both modes | >= 0 | +6.1 ps | `signoff-slice-7` |
-| slice clock pin slew, typical | <= 60 ps | 44.4 ps (99.0 ps in `signoff-slice-4`) | `signoff-slice-7` |
-| slice port register skew, SS | <= 50 ps | 41.4 ps (64.2 and 53.9 ps in `signoff-slice-5` and `-6`) | `signoff-slice-7` |
-| static drop, slice | <= 0.5% | 0.39% (VDD), 0.44% (VSS); 0.62% before the M6 pair | `signoff-slice-7` |
-| top setup, SS, extracted | >= 0 | -225.7 ps on 519 endpoints (-366 ps in the first full pass) | `signoff-top-2` |
-| top hold, FF, extracted | >= 0 | -169.3 ps on 655 endpoints | `signoff-top-2` |
-| slice clock pins, matched at the top | within about 20 ps at SS | 279.6 to 289.2 ps, placement estimate | `top-cts-11` |
-| flat timing, both levels | >= 0 | setup -225.7 ps, hold -169.3 ps | `make check-flat-timing` on `slice-route-6` in `top-route-5` |
-| slice port budgets, four contexts | 550 ps late, 0 ps early, outside the slice | slice 3 at 968.0 ps late, slice 0 at -154.9 ps early | `make check-port-budgets` on `slice-route-6` in `top-route-5` |
-| static drop, top | <= 2.5% | 1.47% (VDD), 1.60% (VSS); 4.00% in the first full pass | `signoff-top-2` |
-| SLVT share | <= 32% per level | slice 1.4%, top 0.7% | `make check-slvt` on `slice-route-6`, `top-route-5` |
-| slice utilization | 54% | 54.35% placed, 59.75% routed | `make check-utilization` on `slice-route-6` |
-| channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-route-5` |
-| scan shift through every chain | all chains | 12 chains pass | `make check-scan` on `slice-route-6` in `top-route-5` |
-| no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` on `slice-route-6` in `top-route-5` |
-| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-7`, `function-top-3` |
-| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `mutants-top-4`, `signoff-slice-7` |
-| slice cells (estimate) | about 26,000 | 43,991 synthesized, about 40,500 routed without buffers and ties | `signoff-slice-7` |
+| throughput, blocks resident | >= 1000 primitives per 1000 cycles | 1000 | bench `workload` (`signoff-slice-9`, `signoff-top-3`) |
+| latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`signoff-top-3`) |
+| latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs | `make check-latency` on `slice-route-8` in `top-route-6` |
+| slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-9` |
+| top outline | <= 190,000 um2, outer edges 1.8 to 2.2 | 615.60 x 298.94 um, 184,030 um2 bounding box, 2.06 to 1 | floorplan of `top-route-6` |
+| slice setup, SS, extracted, both modes | >= 0 | +20.8 ps (-0.9 ps in `signoff-slice-7`) | `signoff-slice-9` |
+| slice hold, FF, extracted, both modes | >= 0 | +7.9 ps | `signoff-slice-9` |
+| slice clock pin slew, typical | <= 60 ps | 76.5 ps on 4 of 6,337 pins (45.1 ps in `signoff-slice-8`) | `signoff-slice-9` |
+| slice port register skew, SS | <= 50 ps | 24.1 ps | `signoff-slice-9` |
+| static drop, slice | <= 0.5% | 0.38% (0.57% with one M6 pair over the tag macros, `signoff-slice-8`) | `signoff-slice-9` |
+| top setup, SS, extracted | >= 0 | -274.3 ps on 2 of 13,420 endpoints, one command bus net (-225.7 ps on 519 in `signoff-top-2`) | `signoff-top-3` |
+| top hold, FF, extracted | >= 0 | -50.3 ps on 377 endpoints (-169.3 ps on 655 in `signoff-top-2`) | `signoff-top-3` |
+| slice clock pins, matched at the top | within about 20 ps at SS | 282.5 to 291.8 ps, placement estimate | `top-route-6` |
+| flat timing, both levels | >= 0 | setup -354.4 ps, hold -52.3 ps; 3,485 of 65,607 setup endpoints cross a slice boundary, 6 of them failing | `make check-flat-timing` on `slice-route-8` in `top-route-6` |
+| slice port budgets, four contexts | 550 ps late, 0 ps early, outside the slice | slice 3 at 1,078.2 ps late, slice 1 at -84.9 ps early | `make check-port-budgets` on `slice-route-8` in `top-route-6` |
+| static drop, top | <= 2.5% | 1.49% (VDD), 1.64% (VSS); 4.00% in the first full pass | `signoff-top-3` |
+| SLVT share | <= 32% per level | slice 1.5%, top 0.5% | `make check-slvt` on `slice-route-8`, `top-route-6` |
+| slice utilization | 54% | 53.38% placed, 58.63% routed | `make check-utilization` on `slice-route-8` |
+| channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-route-6` |
+| scan shift through every chain | all chains | 12 chains pass | `make check-scan` on `slice-route-8` in `top-route-6` |
+| no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` on `slice-route-8` in `top-route-6` |
+| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-9`, `function-top-4` |
+| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `mutants-top-5`, `signoff-slice-9` |
+| slice cells (estimate) | about 26,000 | 43,991 synthesized, about 40,500 routed without buffers and ties | `signoff-slice-9` |
 | top cells (estimate) | about 16,000 | 18,952 synthesized, 26,837 placed | `top-place-14` |
 
 Figures of paths through the SRAMs rest on their typical-only timing views
@@ -70,44 +75,47 @@ the specification's figures.
 
 ## State
 
-RTL freeze was declared at commit `8b12fc3`. One RTL change followed, in
-this pass: the L2 port takes a slice's held miss address one cycle after
-`miss_valid`, so that the path from slice 3 has two cycles (commit `5bb18c0`,
-with its assertion rewritten in `b2afe82`, runs/top_third.rst). The bench,
-coverage and mutants were run again on it. The routed figures below come from
-the flow of commit `4dc960c` with the RTL of `5bb18c0`; `b2afe82` changes an
-assertion and a check script only.
+RTL freeze was declared at commit `8b12fc3`. Two RTL changes followed, each
+with its reason in its commit: the L2 port takes a slice's held miss address
+one cycle after `miss_valid` (`5bb18c0`, assertion in `b2afe82`), and the
+redirect stage registers the L2 port's fill beat and its early flag, since
+the fill crossed 450 um from the short leg's end to the bend in one cycle
+(`b03c211`). The bench, coverage and mutants were run again on each. The
+slice figures come from the flow of commit `7d40e25` with the grid of the
+commit after it (`slice-route-8`), the top's from commit `88eb5a2`
+(`top-route-6`, on the views of `slice-route-7`).
 
 Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
 
-- Slice (`signoff-slice-7`): setup -0.9 ps on one path, after the clock step
-  that closed the clock pin slew (44.4 ps) and the port register skew (41.4
-  ps) in three attempts (runs/slice_third.rst). The drop passes at 0.44%
-  after one more M6 pair over the tag macros. Placed utilization 54.35%
-  against 54% needs one more row of height.
-- Top (`signoff-top-2`): routed to 0 violations, LVS, the drop (1.60%),
-  equivalence, gate-level simulation, coverage and mutants pass. Setup misses
-  by 225.7 ps and hold by 169.3 ps, with 243 pins over the slew limit, 22
-  clock pins over 60 ps and port register skew of 51.9 ps. The slew repair
-  after the tree put buffers on clock wires of gated branches, which makes
-  those branches late, and the long nets between the short leg's end, the
-  bend and the long leg route slower than the placement estimate; the route
-  stage's repair cannot read CUGR's routes (runs/top_third.rst).
+- Slice (`signoff-slice-9`, runs/slice_fourth.rst): setup (+20.8 ps), hold,
+  the drop (0.38%, after two M6 pairs across the tag macros) and the placed
+  utilization (53.38%, one row taller) now pass. The placement of this run
+  left one long clock leaf in `u_bank` (76.5 ps on 4 pins) and 52 window
+  pins over the slew limit that only sign-off's extraction shows; the run
+  before it, `slice-route-7`, passed both.
+- Top (`signoff-top-3`, runs/top_fourth.rst): the tree builder clustered
+  the clock gates over up to 272 um, which made the return crossbar's
+  registers clock 300 ps late. With that fixed, setup misses only on the
+  two endpoints of one command bus net without a channel repeater (-274.3
+  ps), hold by 50.3 ps on 377 endpoints, with 443 pins over the slew limit,
+  clock pin slew 77.0 ps and port register skew 75.6 ps. The top was built
+  on `slice-route-7`'s views, so LVS and the macro check fail against the
+  newer slice; it must be built again on `slice-route-8`.
+- The top's ECO stage repairs slew, setup and hold on the routed database
+  but does not route: FastRoute's incremental guides cross the slices on
+  blocked layers (`top-eco-5`, 278 violations).
 - Flat timing and the slice port budgets fail with the top's timing
-  (runs/flat_timing_third.rst, doc/handoff.rst). Latency on the routed
+  (runs/flat_timing_fourth.rst, doc/handoff.rst). Latency on the routed
   netlists is 24 cycles for all 64 combinations.
-- The ECO stage routes the slice cleanly (`slice-eco-4`), but not yet the top
-  (`top-eco-1` to `top-eco-4`). The long-leg repeaters are aligned after
-  repair, not yet a planned and fixed stage.
 - Cells are far above the estimates: the slice has about 9,000 hold buffers
-  and the top about 12,000 after its tree, mostly on the scan chains and on
+  and the top about 9,000 after its tree, mostly on the scan chains and on
   the hops between the top and the slices. The lane count stays at 3
   (runs/slice_synth_lanes.rst).
 - The locked limits give 52,000 and 32,000 cells as the planned sizes, twice
   the requirements' 26,000 and 16,000.
 - Mutant survivors: top 6, 100, 102, 109 and slice 21 and 90, none of them
-  observable at the ports (runs/mutants_second.rst).
+  observable at the ports (runs/mutants_second.rst, runs/slice_fourth.rst).
 - Release 1.0 is not made: `signoff run --release` needs every item closed.
 
 The records are in [runs/](runs/runs.rst). The specification is in
