@@ -81,9 +81,9 @@ one cycle after `miss_valid` (`5bb18c0`, assertion in `b2afe82`), and the
 redirect stage registers the L2 port's fill beat and its early flag, since
 the fill crossed 450 um from the short leg's end to the bend in one cycle
 (`b03c211`). The bench, coverage and mutants were run again on each. The
-slice figures come from the flow of commit `7d40e25` with the grid of the
-commit after it (`slice-route-8`), the top's from commit `88eb5a2`
-(`top-route-6`, on the views of `slice-route-7`).
+slice figures come from the flow of commit `3e4c5a1` (`slice-route-8`), the
+top's from commit `88eb5a2` (`top-route-6`, on the views of
+`slice-route-7`, the flow of `7d40e25`).
 
 Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
