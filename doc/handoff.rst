@@ -168,8 +168,8 @@ level         estimate     this pass      reason
                            40,562 routed  each) and about 9,000 hold buffers on the
                            without        chains; the routed count leaves out
                            buffers        buffers and ties, as sign-off counts
-``pdi_top``   16,000       18,952 synth,  the crossbars of an 832-bit return bus and
-                           26,837 placed  about 11,000 hold buffers after the tree
+``pdi_top``   16,000       19,223 synth,  the crossbars of an 832-bit return bus and
+                           36,113 routed  about 9,000 hold buffers after the tree
 ============= ============ ============== ========================================
 
 Open items

@@ -118,7 +118,7 @@ slice-eco-5         pdi_slice   ECO, stopped   --        --         --       -- 
 bench-buffers       both        RTL bench      --        --         --       --      --    --         slice_fourth.rst
 top-route-6         pdi_top     routed         -272.9    -287       --       5,795   1     --         top_fourth.rst
 top-eco-5           pdi_top     ECO, stopped   --        --         --       --      278   --         top_fourth.rst
-signoff-top-3       pdi_top     sign-off       -274.3    -289       -50.3    --      1     --         top_fourth.rst
+signoff-top-3       pdi_top     sign-off       -274.3    -289       -50.3    --      --    --         top_fourth.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

@@ -124,9 +124,10 @@ Sign-off (signoff-top-3)
 ``signoff run signoff/pdi_top.toml`` on ``top-route-6``. By the time it ran,
 the slice's views and GDS were those of ``slice-route-8``, whose grid has two
 more M6 pairs than the ``slice-route-7`` views that the top was built with,
-so ``lvs`` (the slice "not drawn as in its library") and ``macros`` (pins VDD
-and VSS differ from the LEF that the layout was made with) fail for that
-reason alone. The top must be built again on ``slice-route-8``'s views.
+so ``lvs`` and ``drc`` (the slice "not drawn as in its library") and
+``macros`` (pins VDD and VSS differ from the LEF that the layout was made
+with) fail for that reason alone; the DRC deck's markers were therefore not
+judged. The top must be built again on ``slice-route-8``'s views.
 The other checks read the top as it is::
 
     fail setup/func/SS: -0.27431 ns (at least 0), u_redirect/cmd_data[165]$_DFFE_PP_/QN to u_slice3/cmd_data[165]; 2 of 13420 endpoints miss

@@ -67,7 +67,7 @@ pass has no newer figure, the first full pass's (`signoff-top-1`,
 | line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-9`, `function-top-4` |
 | mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `mutants-top-5`, `signoff-slice-9` |
 | slice cells (estimate) | about 26,000 | 43,991 synthesized, about 40,500 routed without buffers and ties | `signoff-slice-9` |
-| top cells (estimate) | about 16,000 | 18,952 synthesized, 26,837 placed | `top-place-14` |
+| top cells (estimate) | about 16,000 | 19,223 synthesized, 36,113 routed with the tree and hold buffers | `signoff-top-3` |
 
 Figures of paths through the SRAMs rest on their typical-only timing views
 and are estimates, as are power and drop, which take the SRAMs' power from
