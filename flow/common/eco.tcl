@@ -61,12 +61,94 @@ pin_access
 
 global_route -start_incremental {*}$grt_flags
 
+# Edits of the level ahead of the repair
+# An edit lists in ::eco_nets the nets whose wires must be routed again. It
+# runs inside the incremental route, so that their guides are made again.
+set ::eco_nets {}
+if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
+  source $::env(ECO_EDIT_TCL)
+}
+
 # Design rules in every mode
 # The constraints hold scan_en and test_mode at their mode values, and a net
 # with a constant driver gets no slew repair. The case values are dropped for
 # the design repair and come back with the constraints for the hold repair.
 unset_case_analysis [all_inputs]
-repair_design
+set slew_margin 0
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+  set slew_margin $::env(ECO_SLEW_MARGIN)
+}
+repair_design -slew_margin $slew_margin
+
+# Nets still over the slew limit
+# repair_design judges its own buffers by wire load models here (EST-0027),
+# and it left a 111-load net of the index unpacker at 326 ps at FF
+# (signoff-slice-10). The loads of such a net are split in two across its
+# longer side, and the half away from the driver gets a buffer of its own:
+# the driver's size, or the level's plain buffer behind a logic gate.
+set split 0
+if {[sta::max_slew_violation_count] > 0} {
+  set limit [expr {[sta::max_slew_check_limit] * (1.0 - $slew_margin / 100.0)}]
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getITermCount] > 8} {
+      lappend candidates $net
+    }
+  }
+  foreach net $candidates {
+    set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+    if {![llength $sta_net]} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set worst 0.0
+    set loads {}
+    foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lappend loads [list $pin {*}[lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]]
+    }
+    if {$driver eq "NULL" || [llength $loads] < 8 || $worst <= $limit} {
+      continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set order [lsort -real -index $axis $loads]
+    set half [expr {[llength $order] / 2}]
+    set low [lrange $order 0 [expr {$half - 1}]]
+    set high [lrange $order $half end]
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set low_at [lindex $low [expr {[llength $low] / 2}] $axis]
+    set high_at [lindex $high [expr {[llength $high] / 2}] $axis]
+    set far [expr {abs($low_at - $driver_at) > abs($high_at - $driver_at) ? $low : $high}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $far {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      set master [[ord::get_db] findMaster [lindex $::env(SCAN_BUFFER) 0]]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $far])}]] \
+      [ord::dbu_to_microns [expr {round($sum_y / [llength $far])}]]]
+    insert_buffer -buffer_cell [$master getName] -net $sta_net \
+      -load_pins [lmap load $far {lindex $load 0}] -location $location \
+      -buffer_name eco_split_$split -net_name eco_split_${split}_net
+    utl::info FLW 984 "[$net getName]: [llength $far] of [llength $loads] loads at\
+      [format %.1f $worst] ps split off behind eco_split_$split at $location"
+    incr split
+  }
+}
+utl::info FLW 985 "ECO: $split nets over the slew limit split."
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
@@ -74,7 +156,9 @@ set_propagated_clock [all_clocks]
 # The slice's last setup miss came from the clock leaf step after the
 # tree's repair (signoff-slice-7), so only the routed database shows it.
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+if {![env_var_exists_and_non_empty ECO_SKIP_HOLD]} {
+  repair_timing -hold -hold_margin 0
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -137,6 +221,11 @@ foreach inst $changed {
         && ![[$other getMaster] isBlock]} {
       take_up_nets taken $other
     }
+  }
+}
+foreach net $::eco_nets {
+  if {[$net getWire] ne "NULL"} {
+    dict set taken [$net getName] $net
   }
 }
 set changed_nets [dict size $taken]

@@ -93,27 +93,32 @@ finish: route
 # ECO on the routed slice: repair with extracted parasitics, incremental
 # route, then the flow's final report and GDS in the variant eco
 ECO_RESULTS := $(WORK)/results/asap7/pdi_slice/eco
+# Repair aims 10% under the slew limit, so that the rerouted nets stay inside it.
+ECO_SETTINGS = ECO_SLEW_MARGIN=10
 eco: finish
 	@$(STAGE) eco $(ECO_RESULTS)/6_final.gds \
-	  $(STAMPS)/finish $(COMMON)/eco.tcl -- \
+	  $(STAMPS)/finish $(COMMON)/eco.tcl $(SLICE)/eco_sram_clocks.tcl \
+	  $(ROOT)/sdc/pdi_slice.sdc $(ECO_SETTINGS) -- \
 	  $(MAKE) --no-print-directory -f $(SLICE)/Makefile eco-run
 
 eco-run:
 	@$(ORFS) FLOW_VARIANT=eco run ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
 	  ECO_DRC_REPORT=$(WORK)/reports/asap7/pdi_slice/base/5_route_drc.rpt \
 	  ECO_SDC=$(ROOT)/sdc/pdi_slice.sdc ECO_RESULTS=$(ECO_RESULTS) \
+	  ECO_EDIT_TCL=$(SLICE)/eco_sram_clocks.tcl $(ECO_SETTINGS) \
 	  RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=eco
 	@$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# Hand-off views of the routed slice: timing views one session a corner,
-# written from the extracted parasitics, and the abstract LEF.
-views: finish
+# Hand-off views of the slice after its ECO: timing views one session a
+# corner, written from the extracted parasitics, and the abstract LEF.
+views: eco
 	@$(STAGE) views $(WORK)/abstract/pdi_slice_fast.lib \
-	  $(STAMPS)/finish $(COMMON)/write_abstract.tcl $(ROOT)/sdc/pdi_slice.sdc -- \
+	  $(STAMPS)/eco $(COMMON)/write_abstract.tcl $(ROOT)/sdc/pdi_slice.sdc -- \
 	  $(MAKE) --no-print-directory -f $(SLICE)/Makefile write-abstract \
-	    ABSTRACT_SOURCE=6_final ABSTRACT_SPEF=$(RESULTS)/6_final.spef
+	    ABSTRACT_RESULTS=$(ECO_RESULTS) ABSTRACT_SOURCE=6_final ABSTRACT_SPEF=$(ECO_RESULTS)/6_final.spef
 
 # Views of an unrouted slice, for trials of the top only
+ABSTRACT_RESULTS ?= $(RESULTS)
 ABSTRACT_SOURCE ?= 3_place
 ABSTRACT_SPEF ?=
 abstract: place
@@ -128,7 +133,7 @@ write-abstract:
 	@mkdir -p $(WORK)/abstract
 	@for corner in slow typical fast; do \
 	  $(RUN) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
-	    ABSTRACT_ODB=$(RESULTS)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(WORK)/abstract \
+	    ABSTRACT_ODB=$(ABSTRACT_RESULTS)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(WORK)/abstract \
 	    ABSTRACT_SPEF=$(ABSTRACT_SPEF) ABSTRACT_SDC=$(ROOT)/sdc/pdi_slice.sdc \
 	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
