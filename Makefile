@@ -5,6 +5,7 @@ JOBS ?= 8
 SLICE_FLOW = $(MAKE) --no-print-directory -f flow/pdi_slice/Makefile
 TOP_FLOW = $(MAKE) --no-print-directory -f flow/pdi_top/Makefile
 SLICE_RESULTS = build/pdi_slice/results/asap7/pdi_slice/base
+SLICE_FINAL = build/pdi_slice/results/asap7/pdi_slice/eco
 TOP_RESULTS = build/pdi_top/results/asap7/pdi_top/base
 
 .PHONY: ci model-test cases-check unit bench function mutants slice-ci \
@@ -104,7 +105,7 @@ handoff:
 	$(TOP_FLOW) views-handoff NUM_CORES=$(JOBS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pdi_slice $(HANDOFF)/pdi_top
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/pdi_slice/
+	cp $(SLICE_FINAL)/6_final.gds $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.spef $(HANDOFF)/pdi_slice/
 	cp build/pdi_slice/abstract/pdi_slice.lef build/pdi_slice/abstract/pdi_slice_*.lib $(HANDOFF)/pdi_slice/
 	cp sdc/pdi_slice.sdc sdc/pdi_slice_shift.sdc $(HANDOFF)/pdi_slice/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pdi_top/

@@ -4,7 +4,7 @@ patience = 2
 
 # The flow variant: base, or eco for the database after the ECO stage
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/pdi_slice/results/asap7/pdi_slice/base/1_2_yosys.v"

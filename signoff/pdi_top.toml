@@ -22,7 +22,7 @@ model = ["rtl/macro_models/fakeram7_64x28.sv"]
 [[macro]]
 name = "pdi_slice"
 lef = "build/pdi_slice/abstract/pdi_slice.lef"
-gds = "build/pdi_slice/results/asap7/pdi_slice/base/6_final.gds"
+gds = "build/pdi_slice/results/asap7/pdi_slice/eco/6_final.gds"
 lib = { slow = "build/pdi_slice/abstract/pdi_slice_slow.lib", typical = "build/pdi_slice/abstract/pdi_slice_typical.lib", fast = "build/pdi_slice/abstract/pdi_slice_fast.lib" }
 
 [[mode]]

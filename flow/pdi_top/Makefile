@@ -28,6 +28,7 @@ RUN = $(ORFS) run
 SLICE_ABSTRACT := $(ROOT)/build/pdi_slice/abstract
 SLICE_VIEWS := $(if $(wildcard $(SLICE_ABSTRACT)/pdi_slice.lef),$(SLICE_ABSTRACT),$(WORK)/provisional)
 VIEWS = $(SLICE_VIEWS)/pdi_slice.lef $(SLICE_VIEWS)/pdi_slice_slow.lib $(SLICE_VIEWS)/pdi_slice_fast.lib
+SLICE_GDS := $(ROOT)/build/pdi_slice/results/asap7/pdi_slice/eco/6_final.gds
 
 RTL = $(ROOT)/rtl/common/pdi_pkg.sv $(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/top/*.sv))
 FLOORPLAN = $(TOP)/geometry.tcl $(TOP)/floorplan.tcl $(TOP)/macro_placement.tcl \
@@ -108,7 +109,7 @@ route: grt
 # slices' own GDS
 finish: route
 	@$(STAGE) finish $(RESULTS)/6_final.gds \
-	  $(STAMPS)/route $(TOP)/final_report.tcl $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS) -- \
+	  $(STAMPS)/route $(TOP)/final_report.tcl $(SLICE_GDS) $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS) -- \
 	  $(ORFS) do-finish do-gds
 
 # ECO on the routed top: repair with extracted parasitics, incremental

@@ -113,7 +113,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMA
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -macro_clustering_size 4 \
   -macro_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)}
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired 40 ps beyond the limit. The routed clock nets of the bend
+# arrive up to 65 ps off their placement estimate, and signoff-top-3 read
+# -50.3 ps at FF after a repair to 15 ps.
+export HOLD_SLACK_MARGIN = 40
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
@@ -130,5 +133,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
 
 # GDS
-# The slices' own layout goes into the top's stream; the SRAM views have none.
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/pdi_slice/results/asap7/pdi_slice/base/6_final.gds
+# The slices' own layout, after their ECO, goes into the top's stream; the
+# SRAM views have none.
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/pdi_slice/results/asap7/pdi_slice/eco/6_final.gds
