@@ -511,3 +511,36 @@ Findings of the fourth pass
      - Open: ``top-eco-5`` took the net up, but its route stopped at 278
        violations, where FastRoute's incremental guides cross the slices
        (row 27); ``signoff-top-3`` keeps the short
+   * - 44
+     - The SRAM hookup after the slice's tree hung both SRAMs of bank half 0
+       on the one leaf nearest to each, 62 fF in all, and its flops saw
+       76.5 ps of clock pin slew at typical.
+     - minor
+     - The slice's ECO moves every SRAM clock pin past the first on a leaf
+       to the nearest leaf of the same tree that has none.
+     - ``signoff-slice-12``: clocks pass
+   * - 45
+     - Two nets of the slice with 107 and 111 loads behind a BUFx10 reached
+       379 ps and 326 ps of slew once routed. The ECO's repair_design judges
+       its own buffers by wire load models and left the second.
+     - minor
+     - The ECO repairs slew 10% under the limit and splits the loads of any
+       net still over it in two, the far half behind a buffer of the
+       driver's size.
+     - ``signoff-slice-12``: electrical pass
+   * - 46
+     - The L2 pins were spread down the short leg's east edge beside slice
+       0, so every fill bit climbed to the spine and back into the bend:
+       routes of 495 um between repeaters 159 um apart, up to 1.39 ns of
+       slew.
+     - serious
+     - The L2 and AHB pins are packed within 64 um of the bend's top edge.
+     - ``signoff-top-4``
+   * - 47
+     - The top's ECO does not route, with or without its hold buffers: the
+       router stalls near 450 violations, with short M6 jogs over slice 1
+       and shorts at the long leg's east edge.
+     - serious
+     - None yet. The top's misses are repaired in the flow, with hold
+       repaired 40 ps beyond the limit.
+     - Open: ``top-eco-6``

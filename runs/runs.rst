@@ -119,6 +119,12 @@ bench-buffers       both        RTL bench      --        --         --       -- 
 top-route-6         pdi_top     routed         -272.9    -287       --       5,795   1     --         top_fourth.rst
 top-eco-5           pdi_top     ECO, stopped   --        --         --       --      278   --         top_fourth.rst
 signoff-top-3       pdi_top     sign-off       -274.3    -289       -50.3    --      --    --         top_fourth.rst
+slice-eco-6         pdi_slice   ECO, routed    +20.8     0.0        --       --      0     7,138      fifth_pass.rst
+signoff-slice-10    pdi_slice   sign-off       +20.6     0.0        +3.0     --      --    7,138      fifth_pass.rst
+slice-eco-7         pdi_slice   ECO, routed    +20.8     0.0        --       --      0     7,138      fifth_pass.rst
+signoff-slice-11    pdi_slice   sign-off       +20.6     0.0        +3.0     --      --    7,138      fifth_pass.rst
+signoff-slice-12    pdi_slice   sign-off       +20.6     0.0        +3.0     --      --    7,138      fifth_pass.rst
+top-eco-6           pdi_top     ECO, stopped   --        --         --       --      455   --         fifth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

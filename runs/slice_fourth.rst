@@ -55,11 +55,12 @@ signoff-slice-9   0.38%       +20.8       76.5         52         53.38%
 The two new misses come with the new placement, not with the grid: the
 flow and its settings are those of ``slice-route-7`` apart from the two M6
 pairs, and ``slice-route-7`` passed both checks. Four flops of ``u_bank``
-(``lru``) sit on one leaf that the clock leaf step did not split, and the
-window's slew misses are read only by sign-off's extraction. The flow's own
-extraction keeps those pins under 0.32 ns, and the ECO's repair found 3 nets
-at 20% under the limit (``slice-eco-5``, stopped, not kept). Both stay open
-in signoff/pending. No further slice run fitted in this pass, since each
+(``lru``) sit on one leaf that the clock leaf step did not split. The ECO's
+repair found 3 nets at 20% under the limit (``slice-eco-5``, stopped, not
+kept). This record first said that the flow's own extraction keeps the
+window's pins under 0.32 ns; read again in the fifth pass, the flow's
+parasitics give the same 379.2 ps as sign-off's (runs/fifth_pass.rst). Both
+stay open in signoff/pending. No further slice run fitted in this pass, since each
 slice run is followed by a top run on its views.
 
 Bench run buffers (bench-buffers, mutants-slice-buffers)

@@ -1,0 +1,148 @@
+Fifth pass
+==========
+
+Runs ``slice-eco-6`` to ``signoff-top-4``. The slice of ``slice-route-8``
+missed sign-off on clock pin slew and on slew at 52 pins, and the top of
+``top-route-6`` on setup, hold, slew and clock slew, and was routed on the
+views of an older slice.
+
+Slice: one SRAM a clock leaf (slice-eco-6)
+------------------------------------------
+
+The four flops at 76.5 ps of clock pin slew (``signoff-slice-9``) sit on
+``clknet_leaf_1_core_clk_regs``. The SRAM hookup after the tree had hung the
+clock pins of both SRAMs of bank half 0 on that leaf, since it was the
+nearest to each, and each pin is 25 fF::
+
+    Net clknet_leaf_1_core_clk_regs
+     Pin capacitance: 55.4031-57.3939
+     Wire capacitance: 6.6336-6.6336
+     Number of loads: 18
+    driver clkbuf_leaf_1_core_clk_regs/Y slew 82.599678      (SS)
+
+The ECO stage now runs an edit of the level before its repair. The slice's
+edit (``flow/pdi_slice/eco_sram_clocks.tcl``) leaves the nearer SRAM on such
+a leaf and moves every other one to the nearest leaf of the same tree that
+has none::
+
+    [INFO FLW-0982] u_bank/g_tag\[0\].u_tag/u_ram clock moved from clknet_leaf_1_core_clk_regs to clknet_leaf_2_core_clk_regs, 28.03 um from its driver
+
+The edit runs inside the incremental global route, so that both leaves get
+new guides. A first attempt ran it before the incremental route started,
+and the router was left with the old guides of both nets. That run was
+stopped before detailed routing.
+
+Slice: slew of the window and index nets (slice-eco-6, slice-eco-7)
+-------------------------------------------------------------------
+
+The 52 window pins are the loads of one net, a BUFx10 with 107 loads that
+the placement repair made. The routed net has 20.7 fF of wire, and its far
+loads see 121 ps of wire delay::
+
+    u_vertex_unpack/g_window[2].u_window/place5340/Y  (BUFx10_ASAP7_75t_L)   67.5 ps
+    u_vertex_unpack/g_window[2].u_window/_3068_/C                          362.6 ps   (121.1 ps of wire)
+
+Read again with the flow's own parasitics (``6_final.spef``), the worst pin
+gives 379.2 ps, exactly sign-off's figure, so the fourth record's note that
+the flow's extraction keeps these pins inside the limit was wrong. The ECO
+stage's ``repair_design`` now aims 10% under the limit (``ECO_SLEW_MARGIN``)
+and split the window net with one buffer. ``slice-eco-6`` routed to 0
+violations in 35 minutes, and its sign-off (``signoff-slice-10``) passed
+the clocks (slew at typical and port register skew) but found a second such
+net at FF::
+
+    fail slew/func/FF: 14 pins over; worst u_index_unpack/_2928_/C 0.3264 ns (at most 0.32)
+
+That net has 111 loads behind a BUFx10. ``repair_design`` saw it and did not
+buffer it, since in the ECO it judges its own buffers by wire load models
+(``EST-0027``). After ``repair_design``, the ECO stage now splits the loads
+of any net still over the limit in two across its longer side and gives the
+half away from the driver a buffer of the driver's size::
+
+    [INFO FLW-0984] u_index_unpack/net5264: 56 of 111 loads at 327.4 ps split off behind eco_split_0 at 40.115 51.613
+
+Top: where the routed wires went (top-route-6)
+----------------------------------------------
+
+Reading the routed top of ``top-route-6`` net by net gave three causes for
+the misses of ``signoff-top-3``.
+
+*The fill path climbs over slice 0.* The L2 pins were spread down the whole
+east edge of the short leg's end, beside slice 0, which blocks M1 to M6 from
+1 to 133 um. Every fill bit had to climb to the spine and come back down into
+the bend. Two of the fill repeater nets::
+
+    net14104  wire14105 (276.6, 25.5) -> wire14104 (117.3, 25.5)  494.6 um routed, HPWL 159.2  (M3 283, M4 141)
+    net14108  wire14109 (275.9, 34.7) -> wire14108 (117.3, 33.9)  480.3 um routed, HPWL 159.4  (M3 291, M4 142)
+
+166 of the 443 slew pins lie in ``u_redirect``, most of them on this path,
+up to 1.39 ns at ``u_redirect/fill_data_q[71]``. This is also the cause of
+the gap between placement estimate and global route that review row 36
+records. The L2 pins now sit just under the AHB pins, within 64 um of the
+bend's top edge, so that the fill beat runs along the spine.
+
+*A few long nets detour.* The two setup misses are on the command bus leg
+from the bend to slice 2's pins, which should run 143 um north on M7 over
+slice 1. ``cmd_data[165]``'s leg left the gap under slice 1 southward into
+the bend, ran west to the leg's edge and north on M3 at x = 0.945 um, inside
+slice 1's outline but outside its obstruction, 497 um in all (M3 245, M4
+180, M7 34). Of the 1,253 nets that reach slice 2 or 3, 37 are more than
+1.5 times their bounding box and 50 um longer. M7 over slice 1 is not full:
+953 signal wires cross its middle, against 2,126 tracks and 6.5 um of M7
+straps, and no 10 um column holds more than 81 of its 156 tracks. The
+detours start in the gap under slice 1, where the repeaters for slices 2
+and 3 sit under the same x as slice 1's own pins.
+
+*Hold is set by the routed tree.* The worst hold path (-50.3 ps at FF) ends
+at ``u_ret_xbar/token_port[1]``, whose clock arrives 148 ps after the
+launching register's. The capture leaf buffer alone adds 122 ps at FF, on
+``clknet_1_0_0_core_clk_regs``, one BUFx8 driving 18 leaf buffers over
+85 x 80 um on 348 um of wire. The placement estimate saw far less of it, so
+the repair after the tree, aimed 15 ps beyond the limit, left 377 endpoints
+short. Hold is now repaired 40 ps beyond it.
+
+Top ECO without hold repair (top-eco-6)
+---------------------------------------
+
+``top-eco-5`` had added 1,292 hold buffers and stopped at 278 violations.
+To see whether they were the cause, ``top-eco-6`` repaired slew and setup
+only, on a copy of ``top-route-6``: 251 buffers, no setup miss left,
+1,002 nets taken up and 505 routed again by FastRoute. The router did no
+better::
+
+    pass 0 30,186   pass 1 1,727   pass 2 1,277   pass 3 462   pass 4 458   pass 5 455
+
+After pass 5, 89 shorts were against slice 1, most of them short M6 jogs
+over the slice (y = 207 to 294 um), and 108 against the obstructions at the
+leg's east edge, beside slice 1. The run was stopped. The hold buffers were
+not the cause; the incremental guides of the rerouted nets are. The top's
+last misses therefore stay with the flow, and the ECO stage is not part of
+the top's build.
+
+``slice-eco-7`` split that net and routed to 0 violations in 37 minutes
+(passes 0 to 5: 1,005, 482, 468, 7, 2, 0). Its first sign-off
+(``signoff-slice-11``) failed only on the two slice rows of signoff/pending,
+which nothing failed under any more. With them removed, ``signoff-slice-12``
+ends SIGNOFF PASS::
+
+    pass setup/func/SS: 0.02058 ns (at least 0), u_dequant.g_lane[1].u_lane/u_fmul/out_result[24] to u_fadd/sum_value[27]
+    pass hold/func/FF: 0.002973 ns (at least 0), u_bank/valid[37] to u_bank/valid[33]/SI
+    pass slew/func/TT: 51.319 ps (at most 60), u_bank/lru[7]$_SDFFE_PN0P_/CLK; 0 of 6337 pins over
+    pass port_skew/func/SS/core_clk: 0.024446 ns (at most 0.05); 0 of 633 port registers over
+    pass slew/func/SS: 0 pins over; worst u_index_unpack/_2917_/A1 0.2763 ns (at most 0.32)
+    pass drop/VDD: 0.33414 % (at most 0.5); drop/VSS: 0.37857 %
+    SIGNOFF PASS pdi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+================= ========== ========= ============ ========== ===========
+run               setup (ps) hold (ps) clock slew   slew pins  drop (VSS)
+                                       (ps, TT)     over
+================= ========== ========= ============ ========== ===========
+signoff-slice-9   +20.8      +7.9      76.5         52         0.38%
+signoff-slice-10  +20.6      +3.0      pass         14 (FF)    --
+signoff-slice-12  +20.6      +3.0      51.3         0          0.38%
+================= ========== ========= ============ ========== ===========
+
+Hold fell from +7.9 to +3.0 ps in both ECO runs, on a path of the valid
+bits' scan chain whose flops share the leaves of the moved SRAM. It is inside the limit, but below the 4 to
+6 ps by which flat timing can read a block's hold worse than the block
+alone.
