@@ -134,19 +134,14 @@ foreach index {1 2 3} {
 set south [list scan_in\[8\] scan_en core_rst_n core_clk test_mode scan_out\[8\]]
 place_edge_pins $south south 0 [expr {$ram_x / 2 - 6.0}] [expr {$ram_x / 2 + 6.0}] {M5}
 
-# L2 port, AHB slave, fab_clk and chain 9: east end of the short leg, packed
-# at the spine's height with the L2 responses next to it
-# Spread down the whole edge, the L2 pins sat beside slice 0, and every fill
-# bit climbed to the spine and came back down into the bend: routes of up to
-# 495 um between repeaters 159 um apart (top-route-6).
-set l2 [port_bits {l2_req_addr l2_req_id l2_req_valid l2_req_ready l2_rsp_valid l2_rsp_id l2_rsp_beat l2_rsp_data}]
+# L2 port, AHB slave, fab_clk and chain 9: east end of the short leg, L2
+# responses to the south
+set l2 [port_bits {l2_rsp_valid l2_rsp_id l2_rsp_beat l2_rsp_data l2_req_ready l2_req_valid l2_req_id l2_req_addr}]
+set l2_top [expr {$bend_h * 0.68}]
+place_edge_pins $l2 east $die_w 0 $l2_top {M4 M6}
 set fabric [concat [port_bits {ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_haddr}] \
   {fab_rst_n fab_clk scan_in[9] scan_out[9]} \
   [port_bits {ahb_hreadyout ahb_hresp ahb_hrdata ahb_hwdata}]]
-set ports_bottom [expr {$bend_h - 64.0}]
-set l2_top [expr {$ports_bottom + ($bend_h - $ports_bottom) * [llength $l2] \
-  / double([llength $l2] + [llength $fabric])}]
-place_edge_pins $l2 east $die_w $ports_bottom $l2_top {M4 M6}
 place_edge_pins $fabric east $die_w $l2_top $bend_h {M4 M6}
 
 # Every port placed

@@ -18,11 +18,11 @@ drop map (`signoff-top-3`) in
 [doc/images/pdi_top_drop.png](doc/images/pdi_top_drop.png), and
 the global-route congestion of an earlier run (`top-cts-4`) in
 [doc/images/pdi_top_congestion.png](doc/images/pdi_top_congestion.png). The
-routed slice (`slice-route-6`) is in
+routed slice after its ECO (`slice-eco-7`) is in
 [doc/images/pdi_slice_routed.png](doc/images/pdi_slice_routed.png), with its
 placement and clock cells in
 [doc/images/pdi_slice_placement.png](doc/images/pdi_slice_placement.png), and
-the drop map of `slice-route-8` (`signoff-slice-9`) in
+its drop map (`signoff-slice-12`) in
 [doc/images/pdi_slice_drop.png](doc/images/pdi_slice_drop.png).
 
 The design is **not signed off**. The slice (`signoff-slice-9`) now passes
@@ -43,16 +43,18 @@ pass has no newer figure, the first full pass's (`signoff-top-1`,
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, blocks resident | >= 1000 primitives per 1000 cycles | 1000 | bench `workload` (`signoff-slice-9`, `signoff-top-3`) |
+| throughput, blocks resident | >= 1000 primitives per 1000 cycles | 1000 | bench `workload` (`signoff-slice-12`, `signoff-top-3`) |
 | latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`signoff-top-3`) |
 | latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs | `make check-latency` on `slice-route-8` in `top-route-6` |
-| slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-9` |
+| slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-12` |
 | top outline | <= 190,000 um2, outer edges 1.8 to 2.2 | 615.60 x 298.94 um, 184,030 um2 bounding box, 2.06 to 1 | floorplan of `top-route-6` |
-| slice setup, SS, extracted, both modes | >= 0 | +20.8 ps (-0.9 ps in `signoff-slice-7`) | `signoff-slice-9` |
-| slice hold, FF, extracted, both modes | >= 0 | +7.9 ps | `signoff-slice-9` |
-| slice clock pin slew, typical | <= 60 ps | 76.5 ps on 4 of 6,337 pins (45.1 ps in `signoff-slice-8`) | `signoff-slice-9` |
-| slice port register skew, SS | <= 50 ps | 24.1 ps | `signoff-slice-9` |
-| static drop, slice | <= 0.5% | 0.38% (0.57% with one M6 pair over the tag macros, `signoff-slice-8`) | `signoff-slice-9` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff-slice-12` |
+| slice setup, SS, extracted, both modes | >= 0 | +20.6 ps | `signoff-slice-12` |
+| slice hold, FF, extracted, both modes | >= 0 | +3.0 ps (+7.9 ps before the ECO, `signoff-slice-9`) | `signoff-slice-12` |
+| slice clock pin slew, typical | <= 60 ps | 51.3 ps (76.5 ps in `signoff-slice-9`) | `signoff-slice-12` |
+| slice slew, all corners | <= 320 ps | 276.3 ps (379.2 ps on 52 pins in `signoff-slice-9`) | `signoff-slice-12` |
+| slice port register skew, SS | <= 50 ps | 24.4 ps | `signoff-slice-12` |
+| static drop, slice | <= 0.5% | 0.38% (0.57% with one M6 pair over the tag macros, `signoff-slice-8`) | `signoff-slice-12` |
 | top setup, SS, extracted | >= 0 | -274.3 ps on 2 of 13,420 endpoints, one command bus net (-225.7 ps on 519 in `signoff-top-2`) | `signoff-top-3` |
 | top hold, FF, extracted | >= 0 | -50.3 ps on 377 endpoints (-169.3 ps on 655 in `signoff-top-2`) | `signoff-top-3` |
 | slice clock pins, matched at the top | within about 20 ps at SS | 282.5 to 291.8 ps, placement estimate | `top-route-6` |
@@ -64,9 +66,9 @@ pass has no newer figure, the first full pass's (`signoff-top-1`,
 | channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-route-6` |
 | scan shift through every chain | all chains | 12 chains pass | `make check-scan` on `slice-route-8` in `top-route-6` |
 | no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` on `slice-route-8` in `top-route-6` |
-| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-9`, `function-top-4` |
-| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `mutants-top-5`, `signoff-slice-9` |
-| slice cells (estimate) | about 26,000 | 43,991 synthesized, about 40,500 routed without buffers and ties | `signoff-slice-9` |
+| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-12`, `function-top-4` |
+| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `mutants-top-5`, `signoff-slice-12` |
+| slice cells (estimate) | about 26,000 | 43,991 synthesized, 40,562 routed without buffers and ties | `signoff-slice-12` |
 | top cells (estimate) | about 16,000 | 19,223 synthesized, 36,113 routed with the tree and hold buffers | `signoff-top-3` |
 
 Figures of paths through the SRAMs rest on their typical-only timing views
