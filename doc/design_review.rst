@@ -534,13 +534,15 @@ Findings of the fourth pass
        routes of 495 um between repeaters 159 um apart, up to 1.39 ns of
        slew.
      - serious
-     - The L2 and AHB pins are packed within 64 um of the bend's top edge.
-     - ``signoff-top-4``
+     - Open: packing the L2 and AHB pins within 64 um of the bend's top
+       edge raised the global-route overflow from 5,795 to 9,531 and moved
+       the worst setup into the L2 port (-163.1 ps), so it was taken back.
+     - ``top-cts-16``
    * - 47
      - The top's ECO does not route, with or without its hold buffers: the
        router stalls near 450 violations, with short M6 jogs over slice 1
        and shorts at the long leg's east edge.
      - serious
-     - None yet. The top's misses are repaired in the flow, with hold
-       repaired 40 ps beyond the limit.
-     - Open: ``top-eco-6``
+     - None yet. A hold margin of 40 ps in the flow instead doubled the
+       hold buffers and the overflow, and the router did not converge.
+     - Open: ``top-eco-6``, ``top-route-7``

@@ -78,8 +78,7 @@ the bend. Two of the fill repeater nets::
 166 of the 443 slew pins lie in ``u_redirect``, most of them on this path,
 up to 1.39 ns at ``u_redirect/fill_data_q[71]``. This is also the cause of
 the gap between placement estimate and global route that review row 36
-records. The L2 pins now sit just under the AHB pins, within 64 um of the
-bend's top edge, so that the fill beat runs along the spine.
+records. Moving the pins is judged below (``top-cts-16``).
 
 *A few long nets detour.* The two setup misses are on the command bus leg
 from the bend to slice 2's pins, which should run 143 um north on M7 over
@@ -99,7 +98,33 @@ launching register's. The capture leaf buffer alone adds 122 ps at FF, on
 ``clknet_1_0_0_core_clk_regs``, one BUFx8 driving 18 leaf buffers over
 85 x 80 um on 348 um of wire. The placement estimate saw far less of it, so
 the repair after the tree, aimed 15 ps beyond the limit, left 377 endpoints
-short. Hold is now repaired 40 ps beyond it.
+short.
+
+Pins at the spine and a larger hold margin (top-route-7, top-cts-16)
+--------------------------------------------------------------------
+
+Two changes were tried on the views of ``slice-eco-7``. The L2 and AHB pins
+were packed within 64 um of the bend's top edge, so that the fill beat would
+run along the spine, and hold was repaired 40 ps beyond the limit instead of
+15 ps. ``top-route-7`` had both; ``top-cts-16`` was the same placement with
+the hold margin of 15 ps, taken to global route on its own::
+
+    run          hold margin  hold buffers  GR nets  GR overflow  GR setup   GR TNS     GR hold   slew pins
+    top-route-6  15 ps        8,957         --       5,795        --         --         --        --
+    top-cts-16   15 ps        11,288        38,800   9,531        -163.1 ps  -4,035 ps  -83.0 ps  151
+    top-route-7  40 ps        17,353        49,444   16,395       --         --         --        --
+
+The 40 ps margin left 8,525 endpoints to repair and gave up short of it
+(``RSZ-0064``). The router of ``top-route-7`` stood at 21,669, 7,268, 7,364
+and 4,875 violations after passes 0 to 3, against 14,409, 1,310, 844 and 52
+in ``top-route-6``, and was stopped. At global route the packed pins were
+worse, not better: overflow rose from 5,795 to 9,531 with the same hold
+margin, and the worst setup paths moved into the L2 port itself
+(``u_l2_port/miss_seen[3]`` at -163.1 ps, ``u_l2_port/rsp_data[151]`` at
+-98.1 ps), whose cells were squeezed into the end of the leg beside the
+pins. Against ``top-cts-14``'s -63.0 ps and -357 ps of TNS at global route,
+both changes were taken back, and the top is built again with the pins and
+margin of ``top-route-6`` (``top-route-8``).
 
 Top ECO without hold repair (top-eco-6)
 ---------------------------------------
