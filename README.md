@@ -25,15 +25,12 @@ placement and clock cells in
 its drop map (`signoff-slice-12`) in
 [doc/images/pdi_slice_drop.png](doc/images/pdi_slice_drop.png).
 
-The design is **not signed off**. The slice (`signoff-slice-9`) now passes
-setup, hold, the drop and utilization, and misses on clock pin slew (76.5 ps
-on 4 pins) and on 52 pins over the slew limit that only sign-off's
-extraction shows. The top (`signoff-top-3` on `top-route-6`) misses setup by
-274.3 ps on two endpoints of one command bus net and hold by 50.3 ps, after
-its clock tree was rebuilt; it was routed on the views of `slice-route-7`,
-so its LVS and macro checks fail against the newer slice views and it must be
-built again on them. Every open item stands in
-[signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. The slice is: after its ECO stage,
+`signoff-slice-12` ends SIGNOFF PASS. The top (`signoff-top-3` on
+`top-route-6`) misses setup by 274.3 ps on two endpoints of one command bus
+net and hold by 50.3 ps, and it was routed on the views of an older slice, so
+its LVS and macro checks fail against the slice's current views. Every open
+item stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
@@ -83,30 +80,32 @@ one cycle after `miss_valid` (`5bb18c0`, assertion in `b2afe82`), and the
 redirect stage registers the L2 port's fill beat and its early flag, since
 the fill crossed 450 um from the short leg's end to the bend in one cycle
 (`b03c211`). The bench, coverage and mutants were run again on each. The
-slice figures come from the flow of commit `3e4c5a1` (`slice-route-8`), the
-top's from commit `88eb5a2` (`top-route-6`, on the views of
-`slice-route-7`, the flow of `7d40e25`).
+slice figures come from the flow of commit `584b60f` (`slice-route-8` and its
+ECO `slice-eco-7`), the top's from commit `88eb5a2` (`top-route-6`, on the
+views of `slice-route-7`, the flow of `7d40e25`).
 
 Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
 
-- Slice (`signoff-slice-9`, runs/slice_fourth.rst): setup (+20.8 ps), hold,
-  the drop (0.38%, after two M6 pairs across the tag macros) and the placed
-  utilization (53.38%, one row taller) now pass. The placement of this run
-  left one long clock leaf in `u_bank` (76.5 ps on 4 pins) and 52 window
-  pins over the slew limit that only sign-off's extraction shows; the run
-  before it, `slice-route-7`, passed both.
-- Top (`signoff-top-3`, runs/top_fourth.rst): the tree builder clustered
-  the clock gates over up to 272 um, which made the return crossbar's
-  registers clock 300 ps late. With that fixed, setup misses only on the
-  two endpoints of one command bus net without a channel repeater (-274.3
-  ps), hold by 50.3 ps on 377 endpoints, with 443 pins over the slew limit,
-  clock pin slew 77.0 ps and port register skew 75.6 ps. The top was built
-  on `slice-route-7`'s views, so LVS and the macro check fail against the
-  newer slice; it must be built again on `slice-route-8`.
+- Slice (`signoff-slice-12`, runs/fifth_pass.rst): signed off. Its ECO
+  stage moves an SRAM clock pin that shared a leaf with the other SRAM of
+  its bank half (76.5 ps of clock pin slew before) and splits two nets of
+  107 and 111 loads (379 ps and 326 ps of slew before). Its hold is +3.0 ps,
+  inside the limit but under the few picoseconds by which flat timing can
+  read a block worse.
+- Top (`signoff-top-3`, runs/top_fourth.rst and runs/fifth_pass.rst):
+  setup misses on the two endpoints of one command bus net (-274.3 ps),
+  whose leg to slice 2 detoured to 497 um; hold by 50.3 ps on 377
+  endpoints, set by the routed clock leaves of the bend; 443 pins over the
+  slew limit, 166 of them on the fill path, whose L2 pins sit beside slice 0
+  so that every fill bit climbs to the spine and back; clock pin slew
+  77.0 ps and port register skew 75.6 ps. Packing the L2 pins at the spine
+  and a hold margin of 40 ps were both worse at global route and were taken
+  back (`top-cts-16`, `top-route-7`). The top is being built again on the
+  slice's current views (`top-route-8`); its sign-off has not been run.
 - The top's ECO stage repairs slew, setup and hold on the routed database
-  but does not route: FastRoute's incremental guides cross the slices on
-  blocked layers (`top-eco-5`, 278 violations).
+  but does not route, with or without its hold buffers (`top-eco-5`, 278
+  violations; `top-eco-6`, 455).
 - Flat timing and the slice port budgets fail with the top's timing
   (runs/flat_timing_fourth.rst, doc/handoff.rst). Latency on the routed
   netlists is 24 cycles for all 64 combinations.
@@ -140,8 +139,10 @@ floorplan check.
 
     make signoff
 
-rebuilds both levels from RTL to GDS (about three and a half hours of flow on
-eight threads), runs `signoff` on each and then the project's own checks,
+rebuilds both levels from RTL to GDS (about four hours of flow on eight
+threads; the slice's database and views are those of its ECO stage, which
+repairs the last misses on the routed slice), runs `signoff` on each and then
+the project's own checks,
 which the sign-off command does not make: scan shift, four-state reset,
 latency on the routed netlists, flat timing, slice port budgets, SLVT share,
 utilization and channel widths. Each of those checks has a `-selftest`
