@@ -149,13 +149,13 @@ Power and drop
 --------------
 
 The slice draws 30.2 mW at the workload, about 21 mW of it in its four SRAMs
-(``signoff-slice-9``), and the whole block drew 147 mW in the first full pass
+(``signoff-slice-12``), and the whole block drew 147 mW in the first full pass
 (``signoff-top-1``). SRAM power is the specification's estimate: 4.0 mW for
 each 256x128 macro and 0.8 mW for each 64x28 macro. The static drop limit of
 3% is split as 0.5% inside a slice, which feeds from its own M6 pins, and 2.5%
 in the top, which is fed from bump areas on M9 about 40 um apart for each rail
 (61 for VDD and 76 for VSS on this outline). The slice drops 0.38% at most,
-at the east tag macro (``signoff-slice-9``), and the top 1.49% (VDD) and
+at the east tag macro (``signoff-slice-12``), and the top 1.49% (VDD) and
 1.64% (VSS) (``signoff-top-3``).
 
 Cell counts
@@ -177,13 +177,15 @@ Open items
 
 Each item stands in signoff/pending with its figure and run.
 
-- Slice (``signoff-slice-9``): clock pin slew 76.5 ps at typical on 4 pins,
-  and 52 pins over the slew limit that only sign-off's extraction shows.
+- The slice is signed off (``signoff-slice-12``, on its ECO's database
+  ``slice-eco-7``). Its hold slack is +3.0 ps at FF.
 - Top (``signoff-top-3``): setup -274.3 ps at SS on the two endpoints of one
   command bus net, hold -50.3 ps at FF on 377 endpoints, 443 pins over the
   slew limit, clock pin slew 77.0 ps at typical and port register skew 75.6
   ps. The top was built on the views of ``slice-route-7``, so LVS and the
-  macro check fail against the newer slice, and it must be built again.
-- The top's ECO does not route (``top-eco-5``, runs/top_fourth.rst).
+  macro check fail against the slice's current views, and it is being built
+  again on them.
+- The top's ECO does not route (``top-eco-5``, ``top-eco-6``,
+  runs/fifth_pass.rst).
 - Flat timing and the slice port budgets fail with the top's timing
   (the table above).

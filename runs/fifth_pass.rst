@@ -117,14 +117,41 @@ the hold margin of 15 ps, taken to global route on its own::
 The 40 ps margin left 8,525 endpoints to repair and gave up short of it
 (``RSZ-0064``). The router of ``top-route-7`` stood at 21,669, 7,268, 7,364
 and 4,875 violations after passes 0 to 3, against 14,409, 1,310, 844 and 52
-in ``top-route-6``, and was stopped. At global route the packed pins were
-worse, not better: overflow rose from 5,795 to 9,531 with the same hold
-margin, and the worst setup paths moved into the L2 port itself
-(``u_l2_port/miss_seen[3]`` at -163.1 ps, ``u_l2_port/rsp_data[151]`` at
--98.1 ps), whose cells were squeezed into the end of the leg beside the
-pins. Against ``top-cts-14``'s -63.0 ps and -357 ps of TNS at global route,
-both changes were taken back, and the top is built again with the pins and
-margin of ``top-route-6`` (``top-route-8``).
+in ``top-route-6``, and was stopped.
+
+The packed pins were judged at global route against ``top-route-8``, which
+is the same flow with the pins spread down the edge again, on the same slice
+views, read by the same script (``estimate_parasitics -global_routing``)::
+
+    run          pins     GR overflow  GR setup   GR TNS     slew pins  worst setup endpoint
+    top-cts-16   packed   9,531        -163.1 ps  -4,035 ps  151        u_l2_port/miss_seen[3]
+    top-route-8  spread   6,107        -172.0 ps  -4,108 ps  331        u_slice3/cmd_data[264]
+
+Packing the pins halved the slew pins at global route, as the fill path
+stopped climbing, but raised the overflow by half and put the worst setup
+paths into the L2 port, whose cells were squeezed into the end of the leg
+beside the pins (``u_l2_port/rsp_data[151]`` at -98.1 ps). Setup was the
+same. With the route of ``top-route-6`` converging at 5,795 of overflow and
+no routed run of the packed pins, both changes were taken back and the top
+is built again with the pins and margin of ``top-route-6``
+(``top-route-8``). The fill path stays open (review row 46).
+
+At global route the worst hold path of ``top-cts-16`` shows where the
+routed tree departs from its estimate. Its capture leaf hangs on
+``clknet_1_0_0_core_clk_regs``, one BUFx8 driving 17 leaf buffers across the
+bend::
+
+                                    placement estimate   global routes
+    clkbuf_1_0_0_core_clk_regs/Y    301.6 ps             300.5 ps
+    clkbuf_leaf_11_core_clk_regs/Y  379.9 ps (+78.4)     468.5 ps (+168.0)
+    launch clock, fill_slice_q[1]   298.5 ps             312.4 ps
+    hold slack, cmd_valid[1]        +17.2 ps             -59.9 ps
+
+The trunk net from that BUFx8 alone adds 90 ps at FF once routed. Building
+the tree again with ``-sink_clustering_levels 2``, and with ``-apply_ndr
+full`` as the slice has, gave the same tree and the same global-route
+figures (``top-cts-17``, not kept), so the trunk must be split by the
+post-tree step itself, which is left for the next pass.
 
 Top ECO without hold repair (top-eco-6)
 ---------------------------------------
