@@ -108,17 +108,17 @@ slice, each  command bus, return beats, L2 fill, control               550 ps ma
 ============ ========================================================== ==========
 
 ``make check-port-budgets`` times each slice's pins in its placed context of
-the routed top (``slice-route-8`` in ``top-route-6``, flat, extracted) and
+the routed top (``slice-eco-7`` in ``top-route-6``, flat, extracted) and
 takes the part of each hop outside the slice against the 550 ps late and 0 ps
 early budgets. It fails:
 
 ======== =================================== ===================================
 slice    late, worst of SS and FF            early, worst of SS and FF
 ======== =================================== ===================================
-0        ``ret_valid``, 351.6 ps             ``rdr_data[44]``, -22.9 ps (SS)
-1        ``req_hit[21]``, 355.5 ps           ``ret_req_port[0]``, -84.9 ps (FF)
-2        ``cmd_data[165]``, 762.3 ps         ``ret_valid``, -33.0 ps (FF)
-3        ``cmd_data[165]``, 1,078.2 ps       ``scan_in[0]``, +7.4 ps (FF)
+0        ``ret_valid``, 351.9 ps             ``ret_req_port[1]``, -24.5 ps (FF)
+1        ``req_hit[21]``, 355.2 ps           ``ret_req_port[0]``, -84.7 ps (FF)
+2        ``cmd_data[165]``, 762.0 ps         ``ret_valid``, -32.8 ps (FF)
+3        ``cmd_data[165]``, 1,077.9 ps       ``scan_in[0]``, +6.4 ps (FF)
 ======== =================================== ===================================
 
 One command bus net, ``cmd_data[165]``, runs from a BUFx5 in the bend over
@@ -126,7 +126,7 @@ slices 1 and 2 without a repeater in their channels, and gives the late
 misses of slices 2 and 3 (17 pins of slice 3 in all). The early misses of
 slices 0 and 1 are hold misses of the top registers that take their return
 requests and redirects. In shift, ``test_mode`` reaches slices 0 and 1 up to
-226.0 ps early and slice 2's ``miss_addr[34]`` 363.2 ps late. The split of
+226.3 ps early and slice 2's ``miss_addr[34]`` 363.6 ps late. The split of
 the hop was not changed.
 
 Latency
@@ -136,7 +136,7 @@ Latency
 hit port, index slice and vertex slice on the routed netlists and counts core
 cycles from the accepting edge to the first beat. All 64 combinations take 24
 cycles, so each of the 16 port and slice pairs measures 24 cycles, within the
-bound of 24 (routed slice ``slice-route-8`` in the routed top
+bound of 24 (routed slice ``slice-eco-7`` in the routed top
 ``top-route-6``).
 
 ==== ============ ======== ======== ======== ========

@@ -198,3 +198,30 @@ Hold fell from +7.9 to +3.0 ps in both ECO runs, on a path of the valid
 bits' scan chain whose flops share the leaves of the moved SRAM. It is inside the limit, but below the 4 to
 6 ps by which flat timing can read a block's hold worse than the block
 alone.
+
+Project checks on the signed-off slice (own-checks-5)
+-----------------------------------------------------
+
+``make own-checks PHYS_TOP_OUT=build/signoff/pdi_top_base`` ran the
+project's checks on the slice of ``slice-eco-7`` (``signoff-slice-12``'s
+netlist and parasitics) in the top of ``top-route-6`` (``signoff-top-3``'s).
+Scan shift (12 chains), the four-state reset, latency (24 cycles for all 64
+combinations), SLVT (slice 1.5%, top 0.5%), utilization (53.38% placed) and
+channels (11.88 um) pass. Flat timing and the port budgets fail on the top's
+misses, as before::
+
+    flat-timing: func_slow   setup WNS    -354.4 TNS      -672.1  hold WNS     -12.8 TNS       -16.5 ps
+    flat-timing: func_slow   setup 3485 of 65607 endpoints have their worst path across a slice boundary, 6 failing, worst -354.4
+    flat-timing: func_slow   setup    -354.4 u_redirect/cmd_data[165]$_DFFE_PP_/QN -> u_slice3/cmd_data_q[165]$_DFFE_PP_/D
+    flat-timing: func_slow   setup    -200.8 u_redirect/cmd_data[165]$_DFFE_PP_/QN -> u_slice2/cmd_data_q[165]$_DFFE_PP_/D
+    flat-timing: func_slow   setup     -62.9 u_redirect/cmd_data[148]$_DFFE_PP_/QN -> u_slice3/cmd_data_q[148]$_DFFE_PP_/D
+    flat-timing: func_fast   setup WNS     -36.7 TNS       -36.7  hold WNS     -52.4 TNS    -10869.5 ps
+    flat-timing: func_fast   hold  3466 of 65122 endpoints have their worst path across a slice boundary, 48 failing, worst -52.4
+    flat-timing: func_fast   hold      -52.4 u_slice1/u_vertex_unpack/ret_req_port[0]$_DFFE_PP_/QN -> u_ret_xbar/token_port[2]$_DFFE_PP_/D
+    flat-timing: func_fast   hold      -50.3 u_redirect/fill_data_q[129]$_DFFE_PP_/QN -> u_ret_xbar/token_port[1]$_DFFE_PP_/SI
+    flat-timing: func_fast   hold      -45.4 u_csr/table_wdata[166]$_SDFFE_PN0P_/QN -> u_redirect/u_table_high/u_ram/wd_in[38]
+    CHECK port-budgets FAIL worst margin -527.9 ps
+
+No path inside a slice is among the failing ones: the slice's hold of +3.0 ps
+alone did not turn into a flat miss. The table of the four contexts is in
+doc/handoff.rst.

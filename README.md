@@ -42,7 +42,7 @@ pass has no newer figure, the first full pass's (`signoff-top-1`,
 |---|---|---|---|
 | throughput, blocks resident | >= 1000 primitives per 1000 cycles | 1000 | bench `workload` (`signoff-slice-12`, `signoff-top-3`) |
 | latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`signoff-top-3`) |
-| latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs | `make check-latency` on `slice-route-8` in `top-route-6` |
+| latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs | `make check-latency` on `slice-eco-7` in `top-route-6` |
 | slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-12` |
 | top outline | <= 190,000 um2, outer edges 1.8 to 2.2 | 615.60 x 298.94 um, 184,030 um2 bounding box, 2.06 to 1 | floorplan of `top-route-6` |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff-slice-12` |
@@ -55,14 +55,14 @@ pass has no newer figure, the first full pass's (`signoff-top-1`,
 | top setup, SS, extracted | >= 0 | -274.3 ps on 2 of 13,420 endpoints, one command bus net (-225.7 ps on 519 in `signoff-top-2`) | `signoff-top-3` |
 | top hold, FF, extracted | >= 0 | -50.3 ps on 377 endpoints (-169.3 ps on 655 in `signoff-top-2`) | `signoff-top-3` |
 | slice clock pins, matched at the top | within about 20 ps at SS | 282.5 to 291.8 ps, placement estimate | `top-route-6` |
-| flat timing, both levels | >= 0 | setup -354.4 ps, hold -52.3 ps; 3,485 of 65,607 setup endpoints cross a slice boundary, 6 of them failing | `make check-flat-timing` on `slice-route-8` in `top-route-6` |
-| slice port budgets, four contexts | 550 ps late, 0 ps early, outside the slice | slice 3 at 1,078.2 ps late, slice 1 at -84.9 ps early | `make check-port-budgets` on `slice-route-8` in `top-route-6` |
+| flat timing, both levels | >= 0 | setup -354.4 ps, hold -52.4 ps; 3,485 of 65,607 setup endpoints cross a slice boundary, 6 of them failing | `make check-flat-timing` on `slice-eco-7` in `top-route-6` |
+| slice port budgets, four contexts | 550 ps late, 0 ps early, outside the slice | slice 3 at 1,077.9 ps late, slice 1 at -84.7 ps early | `make check-port-budgets` on `slice-eco-7` in `top-route-6` |
 | static drop, top | <= 2.5% | 1.49% (VDD), 1.64% (VSS); 4.00% in the first full pass | `signoff-top-3` |
-| SLVT share | <= 32% per level | slice 1.5%, top 0.5% | `make check-slvt` on `slice-route-8`, `top-route-6` |
-| slice utilization | 54% | 53.38% placed, 58.63% routed | `make check-utilization` on `slice-route-8` |
+| SLVT share | <= 32% per level | slice 1.5%, top 0.5% | `make check-slvt` on `slice-eco-7`, `top-route-6` |
+| slice utilization | 54% | 53.38% placed, 58.63% routed | `make check-utilization` on `slice-route-8` and its ECO `slice-eco-7` |
 | channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-route-6` |
-| scan shift through every chain | all chains | 12 chains pass | `make check-scan` on `slice-route-8` in `top-route-6` |
-| no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` on `slice-route-8` in `top-route-6` |
+| scan shift through every chain | all chains | 12 chains pass | `make check-scan` on `slice-eco-7` in `top-route-6` |
+| no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` on `slice-eco-7` in `top-route-6` |
 | line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-12`, `function-top-4` |
 | mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `mutants-top-5`, `signoff-slice-12` |
 | slice cells (estimate) | about 26,000 | 43,991 synthesized, 40,562 routed without buffers and ties | `signoff-slice-12` |
