@@ -222,6 +222,7 @@ misses, as before::
     flat-timing: func_fast   hold      -45.4 u_csr/table_wdata[166]$_SDFFE_PN0P_/QN -> u_redirect/u_table_high/u_ram/wd_in[38]
     CHECK port-budgets FAIL worst margin -527.9 ps
 
-No path inside a slice is among the failing ones: the slice's hold of +3.0 ps
-alone did not turn into a flat miss. The table of the four contexts is in
-doc/handoff.rst.
+None of the ten worst hold paths of either mode and corner starts and ends
+inside one slice. The check does not count the failing paths inside a slice
+on their own, so whether the slice's +3.0 ps of hold holds in every context
+was not read. The table of the four contexts is in doc/handoff.rst.
