@@ -25,8 +25,8 @@ placement and clock cells in
 its drop map (`signoff-slice-12`) in
 [doc/images/pdi_slice_drop.png](doc/images/pdi_slice_drop.png).
 
-The design is **not signed off**. The slice is: after its ECO stage,
-`signoff-slice-12` ends SIGNOFF PASS. The top (`signoff-top-3` on
+The design is **not signed off**. The slice is signed off: after its ECO
+stage, `signoff-slice-12` ends SIGNOFF PASS. The top (`signoff-top-3` on
 `top-route-6`) misses setup by 274.3 ps on two endpoints of one command bus
 net and hold by 50.3 ps, and it was routed on the views of an older slice, so
 its LVS and macro checks fail against the slice's current views. Every open
