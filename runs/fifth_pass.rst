@@ -153,6 +153,22 @@ full`` as the slice has, gave the same tree and the same global-route
 figures (``top-cts-17``, not kept), so the trunk must be split by the
 post-tree step itself, which is left for the next pass.
 
+Top on the signed-off slice (top-route-8)
+-----------------------------------------
+
+``top-route-8`` is the flow of ``top-route-6`` on the views and GDS of
+``slice-eco-7``. Global route overflowed by 6,107, and the router went
+14,115, 1,208, 955 and 54 violations after passes 0 to 3 and ended at 0
+after 67 minutes. The flow's final report, with its own extraction::
+
+    worst slack max -73.18          (u_redirect/cmd_data[264] to slice 3)
+    tns max -1828.94
+    worst hold path -37.15 ps       (u_ret_xbar/vtxp_valid[1] SI, FF)
+    max slew violation count 451
+
+Its sign-off was not run in this pass, so the top's figures in signoff/pending
+are still those of ``signoff-top-3``.
+
 Top ECO without hold repair (top-eco-6)
 ---------------------------------------
 

@@ -101,8 +101,9 @@ cause in [runs/](runs/runs.rst):
   so that every fill bit climbs to the spine and back; clock pin slew
   77.0 ps and port register skew 75.6 ps. Packing the L2 pins at the spine
   and a hold margin of 40 ps were both worse at global route and were taken
-  back (`top-cts-16`, `top-route-7`). The top is being built again on the
-  slice's current views (`top-route-8`); its sign-off has not been run.
+  back (`top-cts-16`, `top-route-7`). The top was built again on the
+  slice's current views (`top-route-8`, routed to 0 violations, the flow's
+  own setup -73.2 ps and hold -37.2 ps); its sign-off has not been run.
 - The top's ECO stage repairs slew, setup and hold on the routed database
   but does not route, with or without its hold buffers (`top-eco-5`, 278
   violations; `top-eco-6`, 455).
