@@ -184,8 +184,9 @@ Each item stands in signoff/pending with its figure and run.
   slew limit, clock pin slew 77.0 ps at typical and port register skew 75.6
   ps. The top was built on the views of ``slice-route-7``, so LVS and the
   macro check fail against the slice's current views. It was built again on
-  them (``top-route-8``, routed to 0 violations), and that build has not been
-  signed off.
+  them (``top-route-8``, routed to 0 violations), which passes LVS and the
+  macro check (``signoff-top-lvs-8``); that build has not been signed off in
+  full.
 - The top's ECO does not route (``top-eco-5``, ``top-eco-6``,
   runs/fifth_pass.rst).
 - Flat timing and the slice port budgets fail with the top's timing

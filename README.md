@@ -28,9 +28,10 @@ its drop map (`signoff-slice-12`) in
 The design is **not signed off**. The slice is signed off: after its ECO
 stage, `signoff-slice-12` ends SIGNOFF PASS. The top (`signoff-top-3` on
 `top-route-6`) misses setup by 274.3 ps on two endpoints of one command bus
-net and hold by 50.3 ps, and it was routed on the views of an older slice, so
-its LVS and macro checks fail against the slice's current views. Every open
-item stands in [signoff/pending](signoff/pending) with its figure.
+net and hold by 50.3 ps. Rebuilt on the signed-off slice's views
+(`top-route-8`), it passes LVS and the macro check (`signoff-top-lvs-8`);
+its full sign-off has not been run. Every open item stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
@@ -103,7 +104,8 @@ cause in [runs/](runs/runs.rst):
   and a hold margin of 40 ps were both worse at global route and were taken
   back (`top-cts-16`, `top-route-7`). The top was built again on the
   slice's current views (`top-route-8`, routed to 0 violations, the flow's
-  own setup -73.2 ps and hold -37.2 ps); its sign-off has not been run.
+  own setup -73.2 ps and hold -37.2 ps), which passes LVS and the macro
+  check (`signoff-top-lvs-8`); its full sign-off has not been run.
 - The top's ECO stage repairs slew, setup and hold on the routed database
   but does not route, with or without its hold buffers (`top-eco-5`, 278
   violations; `top-eco-6`, 455).
