@@ -129,6 +129,7 @@ top-route-7         pdi_top     route, stopped --        --         --       16,
 top-cts-16          pdi_top     global route   -163.1    -4,035     -83.0    9,531   --    --         fifth_pass.rst
 top-route-8         pdi_top     routed         -73.2     -1,829     -37.2    6,107   0     --         fifth_pass.rst
 signoff-top-lvs-8   pdi_top     LVS, macros    --        --         --       --      --    --         fifth_pass.rst
+signoff-top-4       pdi_top     sign-off       -73.2     -1,829     -39.0    --      --    --         sixth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts
