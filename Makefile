@@ -7,6 +7,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f flow/pdi_top/Makefile
 SLICE_RESULTS = build/pdi_slice/results/asap7/pdi_slice/base
 SLICE_FINAL = build/pdi_slice/results/asap7/pdi_slice/eco
 TOP_RESULTS = build/pdi_top/results/asap7/pdi_top/base
+TOP_FINAL = build/pdi_top/results/asap7/pdi_top/eco
 
 .PHONY: ci model-test cases-check unit bench function mutants slice-ci \
 	early early-slice early-top floorplan-check slice top views clean \
@@ -86,7 +87,7 @@ signoff-slice:
 	signoff run signoff/pdi_slice.toml -j $(JOBS) --out build/signoff/pdi_slice
 
 signoff-top:
-	$(TOP_FLOW) finish NUM_CORES=$(JOBS)
+	$(TOP_FLOW) eco NUM_CORES=$(JOBS)
 	signoff run signoff/pdi_top.toml -j $(JOBS) --out build/signoff/pdi_top
 
 own-checks:
@@ -108,7 +109,7 @@ handoff:
 	cp $(SLICE_FINAL)/6_final.gds $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.spef $(HANDOFF)/pdi_slice/
 	cp build/pdi_slice/abstract/pdi_slice.lef build/pdi_slice/abstract/pdi_slice_*.lib $(HANDOFF)/pdi_slice/
 	cp sdc/pdi_slice.sdc sdc/pdi_slice_shift.sdc $(HANDOFF)/pdi_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pdi_top/
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(HANDOFF)/pdi_top/
 	cp build/pdi_top/abstract/pdi_top.lef build/pdi_top/abstract/pdi_top_*.lib $(HANDOFF)/pdi_top/
 	cp sdc/pdi_top.sdc sdc/pdi_top_shift.sdc signoff/pdi_top_bumps.toml $(HANDOFF)/pdi_top/
 	bash scripts/handoff_manifest.sh $(HANDOFF) > $(HANDOFF)/MANIFEST.txt

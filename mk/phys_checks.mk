@@ -18,7 +18,7 @@ PHYS_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
 # Databases
 PHYS_SLICE_PLACED_ODB ?= $(SLICE_RESULTS)/3_place.odb
 PHYS_SLICE_FINAL_ODB ?= $(SLICE_FINAL)/6_final.odb
-PHYS_TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
+PHYS_TOP_FINAL_ODB ?= $(TOP_FINAL)/6_final.odb
 PHYS_CHANNELS_ODB ?= $(PHYS_TOP_FINAL_ODB)
 
 # Limits of the specification

@@ -6,7 +6,7 @@ SIM_SCRIPTS = scripts/sim
 # Final netlists. The placed ones of sim-placed-netlists stand in while they are missing:
 #   make check-scan SIM_SLICE_NETLIST=build/simcheck/placed/pdi_slice.v SIM_TOP_NETLIST=build/simcheck/placed/pdi_top.v
 SIM_SLICE_NETLIST ?= $(SLICE_FINAL)/6_final.v
-SIM_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SIM_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 
 # Placed databases, read only
 SIM_SLICE_PLACED_ODB ?= $(SLICE_RESULTS)/3_place.odb

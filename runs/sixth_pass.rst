@@ -29,3 +29,84 @@ The flow's own final report of ``top-route-8`` gave the same setup figure
 extraction, the same hold figure (-38.95 ps), so the routed database's own
 parasitics serve the top's repair. Static drop, LVS, the macro check,
 equivalence, crossings, gate-level simulation, coverage and mutants pass.
+
+The top's ECO: repair on the routed parasitics, then a full route
+-----------------------------------------------------------------
+
+The incremental ECO of the fifth pass did not route at the top
+(``top-eco-6``): its incremental global route is FastRoute's, and the nets it
+took up came back as short M6 jogs over slice 1. The top's ECO stage is now
+two sessions on the routed database of the base variant, and then the
+flow's own global and detailed route of the whole top:
+
+1. ``flow/pdi_top/eco_clocks.tcl`` reads the routed top with its extracted
+   parasitics and moves single clock sinks: a flop whose clock pin slew
+   exceeds 62 ps at SS to the nearest leaf of its own tree whose flops see
+   its arrival within 20 ps (or, without one, behind a buffer of its
+   driver's size fed from the driver's input net), and a port register more
+   than 55 ps from the port registers' mean arrival to a leaf within 80 um
+   whose flops' mean arrival lies within 40 ps of that mean. Buffers left
+   without loads are removed.
+2. ``flow/pdi_top/eco_reroute.tcl`` keeps every placed cell on its site,
+   estimates all nets from their placement and then reads the extraction
+   over them, leaving out the nets that step 1 changed. It repairs slew and
+   capacitance 20% under the limits, setup 10 ps beyond the limit in func,
+   and hold 10 ps beyond it in func and in shift, legalizes only the new and
+   resized cells, and takes up every signal and clock wire.
+3. The variant ``eco`` then runs the flow's global route (CUGR), detailed
+   route, fill, final report and GDS, as the base variant does.
+
+The first attempt, with the placement estimate made after the database
+edits, stopped in repair with EST-0104 (inconsistent parasitics state): the
+edits must come first. The first full run without the clock moves
+(``top-eco-7``) was stopped in its detailed route, once the clock moves were
+ready, so that the stage is judged with both. The first run with them
+stopped before its detailed route with DRT-0222: the port register moves had
+left ``clkfar_10`` without loads, and a driver alone on its net gets no
+guide. Such buffers are now removed with their nets.
+
+First full run of the ECO (top-eco-8)
+-------------------------------------
+
+``top-eco-8`` ran the three steps on ``top-route-8`` at 8 threads, in 77
+minutes. The clock step moved eight sinks (two behind new buffers) and
+removed ``clkfar_10``. The repair, on the routed parasitics::
+
+    before repair          setup -73.18 ps  TNS -2,104.8 ps  hold -31.03 ps  502 slew pins
+    after design repair    setup -49.87 ps  TNS   -275.8 ps                    21 slew pins
+    after timing repair    setup +22.49 ps  TNS      0.0 ps  hold +10.00 ps   21 slew pins
+
+It inserted 532 buffers for slew and 25 for hold (458 endpoints), and 954
+cells in all. The 21 slew pins left are the inputs of buffers placed on both
+sides of a slice, whose wires the placement estimate reads on the lower
+layers, while the route can only take M7 over the slice. Global route
+overflowed by 6,151 (6,107 in ``top-route-8``), and the router went 13,923
+and 1,314 violations after passes 0 and 1 and ended at 0.
+
+The routed top kept its detours, and made others. Sign-off's slack, clocks
+and electrical checks on it (``signoff-top-eco-8``, ``--only
+parasitics,slack,clocks,electrical``, run on a copy of the configuration
+that names its files)::
+
+    fail setup/func/SS: -0.34398 ns, u_redirect/cmd_data[245]$_DFFE_PP_/QN to u_slice3/cmd_data[245]; 8 of 13420 endpoints miss, by 0.744 ns in all
+    fail hold/func/FF: -0.035176 ns, u_ret_xbar/vtxp_data[197]$_DFFE_PP_/QN to u_ret_xbar/vtxp_valid[1]$_SDFF_PN0_/SI; 275 of 13385 endpoints miss
+    fail slew/func/SS: 242 pins over; worst u_slice2/cmd_data[245] 2.07 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst place11470/Y 102.1 fF (at most 92.16)
+    fail port_skew/func/SS/core_clk: 0.054717 ns (at most 0.05), u_ret_xbar/vtxp_valid[1]$_SDFF_PN0_/CLK at 0.5696, mean 0.5149; 1 of 1572 port registers over
+    fail slew/func/TT: 70.064 ps (at most 60), u_ret_xbar/vtxp_valid[3]$_SDFF_PN0_/CLK; 1 of 5841 pins over
+
+Against ``signoff-top-4``, the setup misses fell from 112 endpoints to 8
+and the slew pins from 451 to 242, but the worst setup path is now -344.0
+ps, on a leg that the first route had taken straight: ``net11469``, from
+the channel under slice 2 to slice 3, ran 565 um for 147 um between its
+pins, down into the bend and north along the die's west edge on M3 and M6,
+in the strip of under 1 um between the edge and the slices' obstructions.
+Of the long nets, 119 are more than 1.5 times their pin box and 50 um
+longer; most are the fill path's new buffer nets, which still climb round
+slice 0. Hold went back from +10.0 to -35.2 ps at FF, at the return
+crossbar's scan inputs and the descriptor table's write data: the routed
+clock and data wires differ from those that the repair read. The clock
+moves took the four sinks of ``signoff-top-4`` inside their limits, but one
+port register moved to a leaf whose flops arrive 35 ps after the mean came
+out 54.7 ps late, and one moved 80 um to an earlier leaf came out at 70.1
+ps of clock pin slew.

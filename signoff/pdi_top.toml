@@ -4,7 +4,7 @@ patience = 4
 
 # The flow variant: base, or eco for the database after the ECO stage
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/pdi_top/results/asap7/pdi_top/base/1_2_yosys.v"

@@ -112,39 +112,48 @@ finish: route
 	  $(STAMPS)/route $(TOP)/final_report.tcl $(SLICE_GDS) $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS) -- \
 	  $(ORFS) do-finish do-gds
 
-# ECO on the routed top: repair with extracted parasitics, incremental
-# route, then the flow's final report and GDS in the variant eco
+# ECO on the routed top: clock sinks onto better leaves and waypoints in the
+# spine, repair with the
+# extracted parasitics, then the flow's global and detailed route of the
+# whole top again, its final report and GDS, in the variant eco
 ECO_RESULTS := $(WORK)/results/asap7/pdi_top/eco
+ECO_SETTINGS = $(call settings,ECO_.*|ROUTING_LAYER_ADJUSTMENT|.*ROUTING_LAYER|GLOBAL_ROUTE_ARGS|SKIP_INCREMENTAL_REPAIR|PRE_GLOBAL_ROUTE_TCL|DETAILED_ROUTE_.*|SKIP_ANTENNA_.*|FILL_CELLS|PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS)
 eco: finish
 	@$(STAGE) eco $(ECO_RESULTS)/6_final.gds \
-	  $(STAMPS)/finish $(COMMON)/eco.tcl $(TOP)/fastroute.tcl $(ROOT)/sdc/pdi_top.sdc -- \
+	  $(STAMPS)/finish $(TOP)/eco_edits.tcl $(TOP)/eco_reroute.tcl $(TOP)/fastroute.tcl $(TOP)/final_report.tcl \
+	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(ECO_SETTINGS) -- \
 	  $(MAKE) --no-print-directory -f $(TOP)/Makefile eco-run
 
 eco-run:
+	@mkdir -p $(ECO_RESULTS)
 	@$(ORFS) FLOW_VARIANT=eco run ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
-	  ECO_DRC_REPORT=$(WORK)/reports/asap7/pdi_top/base/5_route_drc.rpt \
 	  ECO_SDC=$(ROOT)/sdc/pdi_top.sdc ECO_RESULTS=$(ECO_RESULTS) \
-	  RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=eco
-	@$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	  RUN_SCRIPT=$(TOP)/eco_edits.tcl RUN_LOG_NAME_STEM=eco_edits
+	@$(ORFS) FLOW_VARIANT=eco run ECO_ODB=$(ECO_RESULTS)/eco_edits.odb ECO_SPEF=$(RESULTS)/6_final.spef \
+	  ECO_STALE_NETS=$(ECO_RESULTS)/eco_edits_nets.txt \
+	  ECO_SDC=$(ROOT)/sdc/pdi_top.sdc ECO_SHIFT_SDC=$(ROOT)/sdc/pdi_top_shift.sdc ECO_RESULTS=$(ECO_RESULTS) \
+	  RUN_SCRIPT=$(TOP)/eco_reroute.tcl RUN_LOG_NAME_STEM=eco
+	@$(ORFS) FLOW_VARIANT=eco do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-finish do-gds
 
 # Clock slew and arrival at the slices' clock pins, each corner alone
-clock-pins: finish
+clock-pins: eco
 	@rm -f $(WORK)/clock_pins.txt
 	@for corner in slow typical fast; do \
-	  $(RUN) CORNERS=$$corner REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef \
+	  $(RUN) CORNERS=$$corner REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    REPORT_FILE=$(WORK)/clock_pins.txt RUN_SCRIPT=$(TOP)/report_clock_pins.tcl \
 	    RUN_LOG_NAME_STEM=clock_pins_$$corner || exit 1; \
 	done
 	@cat $(WORK)/clock_pins.txt
 
-# Hand-off views of the routed top: timing views one session a corner, from
+# Hand-off views of the routed top after its ECO: timing views one session a corner, from
 # the extracted parasitics, and the abstract LEF
-views-handoff: finish
+views-handoff: eco
 	@mkdir -p $(WORK)/abstract
 	@for corner in slow typical fast; do \
 	  $(RUN) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
-	    ABSTRACT_ODB=$(RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
-	    ABSTRACT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
+	    ABSTRACT_ODB=$(ECO_RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
+	    ABSTRACT_SPEF=$(ECO_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
 	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 

@@ -129,6 +129,16 @@ export TNS_END_PERCENT = 100
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# ECO on the routed top
+# Repair with the routed top's parasitics aims 20% under the slew limit, as
+# placement does, and 20 ps beyond the setup and hold limits, which the full
+# route that follows takes back in part: at 10 ps, hold at the descriptor
+# table's write data fell from +10.0 to -34.1 ps after it (top-eco-8), for
+# 25 hold buffers.
+export ECO_SLEW_MARGIN = 20
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN = 20
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
 
