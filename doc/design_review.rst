@@ -543,6 +543,58 @@ Findings of the fourth pass
        router stalls near 450 violations, with short M6 jogs over slice 1
        and shorts at the long leg's east edge.
      - serious
-     - None yet. A hold margin of 40 ps in the flow instead doubled the
-       hold buffers and the overflow, and the router did not converge.
-     - Open: ``top-eco-6``, ``top-route-7``
+     - The top's ECO repairs on the routed parasitics, then takes up every
+       wire and runs the flow's own global (CUGR) and detailed route of the
+       whole top again (runs/sixth_pass.rst). A hold margin of 40 ps in the
+       flow had instead doubled the hold buffers and the overflow, and the
+       router did not converge (``top-route-7``).
+     - ``top-eco-8`` and ``top-eco-9``: 0 router violations in 66 to 77
+       minutes; their timing misses are rows 48 and 49
+
+Findings of the sixth pass
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - A full route of the repaired top takes other nets round than the
+       route that the repair read. In ``top-eco-8`` a command bus leg to
+       slice 3 ran up the die's west strip, beside the slices' obstructions,
+       565 um for 147 um between its pins (-344.0 ps); in ``top-eco-9``, with
+       those strips closed to M2 to M6, six legs from the east end of the
+       channel under slice 1 went round through the bend and M7 further
+       west (-182.4 ps).
+     - serious
+     - Open. The strips beside the long leg's slices are closed to M2 to M6
+       in the ECO; the way up from the channel's east end to M7 is the next
+       cause to read.
+     - ``top-eco-8``, ``top-eco-9``
+   * - 49
+     - Nets between the L2 end of the short leg and the bend climb round
+       slice 0, which M7, running north and south, cannot cross; the
+       repair read them as straight lines and left up to 1.15 ns of slew
+       (``top-eco-8``).
+     - serious
+     - The ECO puts two buffers in the spine on each two-pin net whose pins
+       lie on both sides of slice 0 and below the spine (168 on 84 nets).
+     - Open: ``top-eco-9`` has 177 slew pins against 242; three waypoint
+       nets are still over (up to 348 ps), and fill nets whose driver sits
+       in the band over slice 0's pins, just above the filter's bound, are
+       not yet taken
+   * - 50
+     - Four port registers of the return crossbar hung on one far buffer,
+       62.3 ps after the port register mean, and one far leaf sink saw
+       70.0 ps of clock pin slew at typical (``signoff-top-4``).
+     - minor
+     - The ECO moves such sinks to better leaves of their own tree, or
+       behind a buffer of their driver's size.
+     - ``signoff-top-eco-8``: those sinks pass; a moved register came out at
+       54.7 ps and another at 70.1 ps of slew, so the moves' bounds are too
+       loose

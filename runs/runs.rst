@@ -130,6 +130,11 @@ top-cts-16          pdi_top     global route   -163.1    -4,035     -83.0    9,5
 top-route-8         pdi_top     routed         -73.2     -1,829     -37.2    6,107   0     --         fifth_pass.rst
 signoff-top-lvs-8   pdi_top     LVS, macros    --        --         --       --      --    --         fifth_pass.rst
 signoff-top-4       pdi_top     sign-off       -73.2     -1,829     -39.0    --      --    --         sixth_pass.rst
+top-eco-7           pdi_top     ECO, stopped   --        --         --       6,590   --    --         sixth_pass.rst
+top-eco-8           pdi_top     ECO, routed    -344.0    -744       -35.2    6,151   0     --         sixth_pass.rst
+signoff-top-eco-8   pdi_top     sign-off, part -344.0    -744       -35.2    --      --    --         sixth_pass.rst
+top-eco-9           pdi_top     ECO, routed    -182.4    -442       -41.7    7,518   0     --         sixth_pass.rst
+signoff-top-5       pdi_top     sign-off       -182.4    -442       -41.7    --      --    --         sixth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

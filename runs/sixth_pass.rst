@@ -110,3 +110,42 @@ moves took the four sinks of ``signoff-top-4`` inside their limits, but one
 port register moved to a leaf whose flops arrive 35 ps after the mean came
 out 54.7 ps late, and one moved 80 um to an earlier leaf came out at 70.1
 ps of clock pin slew.
+
+Strips closed, waypoints in the spine (top-eco-9)
+-------------------------------------------------
+
+``top-eco-9`` is the ECO stage of commit ``3d17fc1`` on ``top-route-8``, at 8
+threads, in 76 minutes. Against ``top-eco-8`` it adds three things:
+
+- The strips beside slices 1 to 3, between the die's west edge and each
+  slice's obstruction and between the obstruction and the leg's east edge,
+  are closed to M2 to M6 before the full route. The slices' signal pins all
+  lie on their south edges, so nothing of theirs uses these strips.
+- The 84 two-pin nets whose pins lie on both sides of slice 0 and below the
+  spine get two buffers each in the spine, at y = 157.8 um, one above the
+  driver and one above the load (168 in all), so that the repair reads
+  their three segments as the route will run them.
+- Repair aims 20 ps beyond the setup and hold limits instead of 10 ps.
+
+The repair inserted 167 hold buffers for 2,982 endpoints, 3,489 cells in
+all. Global route overflowed by 7,518, and the router went 14,590, 1,313,
+950, 36, 4, 4 and 0 violations in 66 minutes. The flow's own extraction,
+read by the same script as for ``top-eco-8``::
+
+    run          setup       setup TNS   failing   hold       slew pins  detoured nets
+    top-route-8  -73.2 ps    -1,828.9    112       -38.9 ps   451        --
+    top-eco-8    -344.0 ps   -744.0      8         -35.2 ps   242        119
+    top-eco-9    -182.4 ps   -441.8      6         -41.7 ps   177        77
+
+Of the 141 nets with a slew pin, 3 are waypoint nets (up to 348 ps) and a
+few are fill nets whose driver sits in the band over slice 0's pins, at
+y = 134 um, just above the waypoint filter's bound; the rest are mostly
+command bus legs and return beats. The command bus legs still detour. With the strips closed they now take M7 further west:
+``net11424``, from the channel under slice 1 at x = 128 um to slice 2's
+``cmd_data[230]`` straight above it, went down into the bend, 120 um west,
+north on M7 at x = 6 to 19 um and back east along the channel under slice
+2, 560 um for 146 um between its pins. The six legs read so all start at a
+repeater at x = 112 to 130 um in the channel under slice 1, under the pins
+of the slice above, and leave the channel southward. That points at the
+way up from the channel's east end to M7, not at M7 over the slice; the
+global route's gcells there were not read in this pass.
