@@ -108,26 +108,27 @@ slice, each  command bus, return beats, L2 fill, control               550 ps ma
 ============ ========================================================== ==========
 
 ``make check-port-budgets`` times each slice's pins in its placed context of
-the routed top (``slice-eco-7`` in ``top-route-6``, flat, extracted) and
-takes the part of each hop outside the slice against the 550 ps late and 0 ps
-early budgets. It fails:
+the routed top (``slice-eco-7`` in ``top-eco-9``, flat, extracted, run
+own-checks-6) and takes the part of each hop outside the slice against the
+550 ps late and 0 ps early budgets. It fails, in func:
 
 ======== =================================== ===================================
 slice    late, worst of SS and FF            early, worst of SS and FF
 ======== =================================== ===================================
-0        ``ret_valid``, 351.9 ps             ``ret_req_port[1]``, -24.5 ps (FF)
-1        ``req_hit[21]``, 355.2 ps           ``ret_req_port[0]``, -84.7 ps (FF)
-2        ``cmd_data[165]``, 762.0 ps         ``ret_valid``, -32.8 ps (FF)
-3        ``cmd_data[165]``, 1,077.9 ps       ``scan_in[0]``, +6.4 ps (FF)
+0        ``rdr_valid``, 343.1 ps (SS)        ``cmd_fill``, -39.7 ps (FF)
+1        ``req_valid``, 375.2 ps (SS)        ``ret_req_valid``, -78.9 ps (FF)
+2        ``cmd_data[85]``, 760.8 ps (SS)     ``ret_req_port[1]``, -24.1 ps (FF)
+3        ``cmd_data[85]``, 959.4 ps (SS)     ``scan_in[1]``, +43.3 ps (FF)
 ======== =================================== ===================================
 
-One command bus net, ``cmd_data[165]``, runs from a BUFx5 in the bend over
-slices 1 and 2 without a repeater in their channels, and gives the late
-misses of slices 2 and 3 (17 pins of slice 3 in all). The early misses of
-slices 0 and 1 are hold misses of the top registers that take their return
-requests and redirects. In shift, ``test_mode`` reaches slices 0 and 1 up to
-226.3 ps early and slice 2's ``miss_addr[34]`` 363.6 ps late. The split of
-the hop was not changed.
+The late misses of slices 2 and 3 (8 and 26 pins) are command bus legs that
+the top's route takes round through the bend instead of straight up on M7
+(runs/sixth_pass.rst). The early misses of slices 0 and 1 are hold misses of
+the top registers that take their return requests and give their fills;
+slice 0's clock pin arrives 80.5 ps after slice 1's at SS in the routed top.
+In shift, ``test_mode`` reaches slices 0 and 1 up to 267.7 ps early, and
+slice 3's ``miss_addr[21]`` leaves it 992.9 ps late, a two-cycle path in
+func that shift does not relax. The split of the hop was not changed.
 
 Latency
 -------
@@ -136,8 +137,8 @@ Latency
 hit port, index slice and vertex slice on the routed netlists and counts core
 cycles from the accepting edge to the first beat. All 64 combinations take 24
 cycles, so each of the 16 port and slice pairs measures 24 cycles, within the
-bound of 24 (routed slice ``slice-eco-7`` in the routed top
-``top-route-6``).
+bound of 24 (routed slice ``slice-eco-7`` in the routed top ``top-eco-9``,
+run own-checks-6).
 
 ==== ============ ======== ======== ======== ========
 port index slice  vertex 0 vertex 1 vertex 2 vertex 3
@@ -155,8 +156,8 @@ each 256x128 macro and 0.8 mW for each 64x28 macro. The static drop limit of
 3% is split as 0.5% inside a slice, which feeds from its own M6 pins, and 2.5%
 in the top, which is fed from bump areas on M9 about 40 um apart for each rail
 (61 for VDD and 76 for VSS on this outline). The slice drops 0.38% at most,
-at the east tag macro (``signoff-slice-12``), and the top 1.49% (VDD) and
-1.64% (VSS) (``signoff-top-3``).
+at the east tag macro (``signoff-slice-12``), and the top 1.42% (VDD)
+and 1.60% (VSS) (``signoff-top-5``).
 
 Cell counts
 -----------
@@ -168,8 +169,9 @@ level         estimate     this pass      reason
                            40,562 routed  each) and about 9,000 hold buffers on the
                            without        chains; the routed count leaves out
                            buffers        buffers and ties, as sign-off counts
-``pdi_top``   16,000       19,223 synth,  the crossbars of an 832-bit return bus and
-                           36,113 routed  about 9,000 hold buffers after the tree
+``pdi_top``   16,000       19,223 synth,  the crossbars of an 832-bit return bus,
+                           40,266 placed  about 9,000 hold buffers after the tree and
+                                          3,489 cells of the ECO (``signoff-top-5``)
 ============= ============ ============== ========================================
 
 Open items
@@ -179,15 +181,13 @@ Each item stands in signoff/pending with its figure and run.
 
 - The slice is signed off (``signoff-slice-12``, on its ECO's database
   ``slice-eco-7``). Its hold slack is +3.0 ps at FF.
-- Top (``signoff-top-3``): setup -274.3 ps at SS on the two endpoints of one
-  command bus net, hold -50.3 ps at FF on 377 endpoints, 443 pins over the
-  slew limit, clock pin slew 77.0 ps at typical and port register skew 75.6
-  ps. The top was built on the views of ``slice-route-7``, so LVS and the
-  macro check fail against the slice's current views. It was built again on
-  them (``top-route-8``, routed to 0 violations), which passes LVS and the
-  macro check (``signoff-top-lvs-8``); that build has not been signed off in
-  full.
-- The top's ECO does not route (``top-eco-5``, ``top-eco-6``,
-  runs/fifth_pass.rst).
+- Top (``signoff-top-5``, on ``top-eco-9``): setup -182.4 ps at SS on six
+  endpoints, four of them command bus legs to slice 3; hold -41.7 ps at FF on
+  231 endpoints; 177 pins over the slew limit and one over capacitance; port
+  register skew 52.8 ps on one register. The top's ECO stage repairs on the
+  routed parasitics and routes the whole top again; the new route takes
+  other nets round than the one that the repair read (runs/sixth_pass.rst).
+- The slice clock pins arrive 283.7 to 364.2 ps at SS in the routed top,
+  against about 20 ps of spread planned.
 - Flat timing and the slice port budgets fail with the top's timing
   (the table above).

@@ -149,3 +149,72 @@ repeater at x = 112 to 130 um in the channel under slice 1, under the pins
 of the slice above, and leave the channel southward. That points at the
 way up from the channel's east end to M7, not at M7 over the slice; the
 global route's gcells there were not read in this pass.
+
+Sign-off of top-eco-9 (signoff-top-5)
+-------------------------------------
+
+``signoff run signoff/pdi_top.toml -j 8`` on ``top-eco-9`` (the variant eco,
+commit ``3d17fc1``) passed 26 checks, DRC, LVS, routing, levels, drop,
+gate-level simulation and mutants among them, and failed only the record
+check, on the moved figures of runs/signoff.csv. Three checks stay open::
+
+    fail setup/func/SS: -0.18237 ns, u_redirect/cmd_data[85]$_DFFE_PP_/QN to u_slice3/cmd_data[85]; 6 of 13420 endpoints miss, by 0.4418 ns in all
+    fail hold/func/FF: -0.041659 ns, u_csr/table_wdata[186]$_SDFFE_PN0P_/QN to u_redirect/u_table_high/u_ram/wd_in[58]; 231 of 13385 endpoints miss, by 4.619 ns in all
+    fail slew/func/SS: 177 pins over; worst u_slice2/cmd_data[230] 1.458 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst place11425/Y 94.61 fF (at most 92.16)
+    fail port_skew/func/SS/core_clk: 0.052791 ns (at most 0.05), u_ret_xbar/vtxp_valid[1]$_SDFF_PN0_/CLK at 0.5692, mean 0.5164; 1 of 1572 port registers over
+    pass drop/VDD: 1.4209 % (at most 2.5); drop/VSS: 1.6027 %
+    SIGNOFF FAIL pdi_top (not signed off): 26 passed; failed: record; open: slack, clocks, electrical
+
+Clock pin slew passes. The six setup endpoints are four command bus legs to
+slice 3 (``cmd_data[85]``, ``[264]``, ``[166]``, ``[230]``) and two clock gate
+enables of the return crossbar. Placed cells rose from 36,608 to 40,266 with
+the ECO's buffers, cell area from 5,113 to 5,490 um2, and wire from 892,690
+to 903,480 um (``signoff-top-4`` against ``signoff-top-5``).
+
+Slice clock pins in the routed top
+----------------------------------
+
+``make -f flow/pdi_top/Makefile clock-pins`` on ``top-eco-9``, each corner
+alone::
+
+    slow     u_slice0/core_clk  slew rise   20.1 fall   19.1 ps  arrival  364.2 ps
+    slow     u_slice1/core_clk  slew rise   24.5 fall   23.0 ps  arrival  283.7 ps
+    slow     u_slice2/core_clk  slew rise   24.3 fall   23.1 ps  arrival  308.8 ps
+    slow     u_slice3/core_clk  slew rise   23.0 fall   21.8 ps  arrival  319.8 ps
+    fast     u_slice0/core_clk  slew rise   11.3 fall   10.8 ps  arrival  237.8 ps
+    fast     u_slice1/core_clk  slew rise   14.7 fall   14.2 ps  arrival  171.6 ps
+
+The planned distribution matched the four pins within 10 ps in the
+placement estimate (282.5 to 291.8 ps at SS, ``top-route-6``). Routed and
+extracted, slice 0's pin arrives 80.5 ps after slice 1's, and the flat
+sessions put slice 0's registers 75 ps after slice 1's (mean arrival 582.0
+against 507.1 ps at SS). This adds to the early misses at slices 0 and 1 in
+the port budgets. The same report was not run on ``top-route-8``, so how
+much of the spread the ECO's route added was not read.
+
+Project checks on top-eco-9 (own-checks-6)
+------------------------------------------
+
+``make -k own-checks`` on ``signoff-slice-12``'s and ``signoff-top-5``'s
+netlists and parasitics. Scan shift (12 chains), the four-state reset,
+latency (24 cycles for all 64 combinations), SLVT (slice 1.5%, top 0.4%),
+utilization (53.38% placed, 58.63% final) and channels (11.88 um) pass.
+Flat timing fails with setup -233.1 ps and hold -41.7 ps
+(runs/flat_timing_sixth.rst), and the port budgets with a worst margin of
+-442.9 ps (doc/handoff.rst)::
+
+    CHECK flat-timing FAIL setup WNS -233.1 ps, hold WNS -41.7 ps; func_slow setup -233.1 ps; func_fast hold -41.7 ps; shift_fast hold -41.7 ps
+    CHECK port-budgets FAIL worst margin -442.9 ps
+    CHECK slvt PASS pdi_slice 1.5% of 54499 cells (area 1.4%); pdi_top 0.4% of 40266 cells (area 0.4%), at most 32%
+    CHECK utilization PASS placed 53.38% (at most 54.0%), final 58.63% (+5.25 points)
+    CHECK channels PASS widest 11.88 um between slices 1 to 3 (at most 12.0), bend 11.88 um, spine 50.76 um
+
+The same two checks on ``top-eco-8`` (its partial sign-off's netlist and
+parasitics) gave setup -391.4 ps and hold -35.6 ps, and a worst port budget
+margin of -656.9 ps.
+
+The record of runs/signoff.csv was renewed from the same build with
+``signoff run signoff/pdi_top.toml --only parasitics,size,placement,routing,slack
+--record`` (``signoff-top-record-5``): cell area, wire length, setup and hold
+of the top.

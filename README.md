@@ -32,8 +32,9 @@ DRC, LVS, routing, levels, drop and 21 further checks in `signoff-top-5`, and
 misses setup by 182.4 ps on six endpoints, four of them command bus legs to
 slice 3, hold by 41.7 ps on 231
 endpoints, the slew limit on 177 pins and the port register skew on one
-register. Every open item stands in [signoff/pending](signoff/pending) with
-its figure.
+register. Its record check failed only on the figures that the ECO moved,
+which `signoff-top-record-5` wrote to runs/signoff.csv. Every open item
+stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
@@ -60,7 +61,7 @@ pass has no newer figure, the first full pass's (`signoff-top-1`,
 | slice clock pins, matched at the top | within about 20 ps at SS | 283.7 to 364.2 ps, extracted: slice 0 80.5 ps after slice 1 (282.5 to 291.8 ps in the placement estimate of `top-route-6`) | `make -f flow/pdi_top/Makefile clock-pins` on `top-eco-9` |
 | flat timing, both levels | >= 0 | setup -233.1 ps, hold -41.7 ps; 3,493 of 65,607 setup endpoints cross a slice boundary, 13 of them failing | `make check-flat-timing` on `slice-eco-7` in `top-eco-9` (own-checks-6) |
 | slice port budgets, four contexts | 550 ps late, 0 ps early, outside the slice | slice 3 at 959.4 ps late in func and 992.9 ps in shift, slice 1 at -78.9 ps early, test_mode at -267.7 ps early in shift | `make check-port-budgets` on `slice-eco-7` in `top-eco-9` (own-checks-6) |
-| static drop, top | <= 2.5% | 1.49% (VDD), 1.64% (VSS); 4.00% in the first full pass | `signoff-top-3` |
+| static drop, top | <= 2.5% | 1.42% (VDD), 1.60% (VSS); 4.00% in the first full pass | `signoff-top-5` |
 | SLVT share | <= 32% per level | slice 1.5%, top 0.4% | `make check-slvt` on `slice-eco-7`, `top-eco-9` (own-checks-6) |
 | slice utilization | 54% | 53.38% placed, 58.63% routed | `make check-utilization` on `slice-route-8` and its ECO `slice-eco-7` |
 | channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-eco-9` (own-checks-6) |
@@ -69,7 +70,7 @@ pass has no newer figure, the first full pass's (`signoff-top-1`,
 | line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-12`, `function-top-4` |
 | mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `mutants-top-5`, `signoff-slice-12` |
 | slice cells (estimate) | about 26,000 | 43,991 synthesized, 40,562 routed without buffers and ties | `signoff-slice-12` |
-| top cells (estimate) | about 16,000 | 19,223 synthesized, 36,113 routed with the tree and hold buffers | `signoff-top-3` |
+| top cells (estimate) | about 16,000 | 19,223 synthesized, 40,266 placed with the tree, hold and ECO buffers (36,608 before the ECO, `signoff-top-4`) | `signoff-top-5` |
 
 Figures of paths through the SRAMs rest on their typical-only timing views
 and are estimates, as are power and drop, which take the SRAMs' power from
