@@ -596,5 +596,14 @@ Findings of the sixth pass
      - The ECO moves such sinks to better leaves of their own tree, or
        behind a buffer of their driver's size.
      - ``signoff-top-eco-8``: those sinks pass; a moved register came out at
-       54.7 ps and another at 70.1 ps of slew, so the moves' bounds are too
-       loose
+       54.7 ps and another at 70.1 ps of slew. ``signoff-top-5``: clock pin
+       slew passes, one moved register at 52.8 ps, so the skew bound of the
+       moves (a leaf within 40 ps of the mean) is too loose; open
+   * - 51
+     - The slice clock pins, matched within 10 ps in the placement estimate,
+       arrive 283.7 to 364.2 ps at SS in the routed top; slice 0's registers
+       clock 75 ps after slice 1's.
+     - serious
+     - Open. Not yet read on the route before the ECO.
+     - ``make -f flow/pdi_top/Makefile clock-pins`` on ``top-eco-9``;
+       own-checks-6
