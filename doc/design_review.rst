@@ -604,6 +604,8 @@ Findings of the sixth pass
        arrive 283.7 to 364.2 ps at SS in the routed top; slice 0's registers
        clock 75 ps after slice 1's.
      - serious
-     - Open. Not yet read on the route before the ECO.
+     - Open. The route before the ECO spread them by 104.3 ps
+       (``top-route-8``), so the routed clock wires of the distribution, not
+       the ECO, cause it.
      - ``make -f flow/pdi_top/Makefile clock-pins`` on ``top-eco-9``;
        own-checks-6

@@ -190,8 +190,15 @@ placement estimate (282.5 to 291.8 ps at SS, ``top-route-6``). Routed and
 extracted, slice 0's pin arrives 80.5 ps after slice 1's, and the flat
 sessions put slice 0's registers 75 ps after slice 1's (mean arrival 582.0
 against 507.1 ps at SS). This adds to the early misses at slices 0 and 1 in
-the port budgets. The same report was not run on ``top-route-8``, so how
-much of the spread the ECO's route added was not read.
+the port budgets. The same report on ``top-route-8``, at SS only, gives 285.0,
+352.1, 374.0 and 389.3 ps for slices 1, 0, 2 and 3, a spread of 104.3 ps, so
+the spread comes from the routed clock wires of the first route, not from
+the ECO::
+
+    slow     u_slice0/core_clk  slew rise   20.3 fall   19.3 ps  arrival  352.1 ps
+    slow     u_slice1/core_clk  slew rise   24.1 fall   22.7 ps  arrival  285.0 ps
+    slow     u_slice2/core_clk  slew rise   24.7 fall   23.6 ps  arrival  374.0 ps
+    slow     u_slice3/core_clk  slew rise   23.0 fall   21.8 ps  arrival  389.3 ps
 
 Project checks on top-eco-9 (own-checks-6)
 ------------------------------------------
