@@ -61,7 +61,7 @@ edits, stopped in repair with EST-0104 (inconsistent parasitics state): the
 edits must come first. The first full run without the clock moves
 (``top-eco-7``) was stopped in its detailed route, once the clock moves were
 ready, so that the stage is judged with both. The first run with them
-stopped before its detailed route with DRT-0222: the port register moves had
+stopped as its detailed route began, with DRT-0222: the port register moves had
 left ``clkfar_10`` without loads, and a driver alone on its net gets no
 guide. Such buffers are now removed with their nets.
 
