@@ -39,20 +39,23 @@ took up came back as short M6 jogs over slice 1. The top's ECO stage is now
 two sessions on the routed database of the base variant, and then the
 flow's own global and detailed route of the whole top:
 
-1. ``flow/pdi_top/eco_clocks.tcl`` reads the routed top with its extracted
-   parasitics and moves single clock sinks: a flop whose clock pin slew
+1. ``flow/pdi_top/eco_edits.tcl`` (named ``eco_clocks.tcl`` in
+   ``top-eco-8``) reads the routed top with its extracted parasitics and
+   moves single clock sinks: a flop whose clock pin slew
    exceeds 62 ps at SS to the nearest leaf of its own tree whose flops see
    its arrival within 20 ps (or, without one, behind a buffer of its
    driver's size fed from the driver's input net), and a port register more
    than 55 ps from the port registers' mean arrival to a leaf within 80 um
    whose flops' mean arrival lies within 40 ps of that mean. Buffers left
-   without loads are removed.
+   without loads are removed. From ``top-eco-9`` on it also puts the
+   waypoint buffers described below.
 2. ``flow/pdi_top/eco_reroute.tcl`` keeps every placed cell on its site,
    estimates all nets from their placement and then reads the extraction
    over them, leaving out the nets that step 1 changed. It repairs slew and
    capacitance 20% under the limits, setup 10 ps beyond the limit in func,
-   and hold 10 ps beyond it in func and in shift, legalizes only the new and
-   resized cells, and takes up every signal and clock wire.
+   and hold 10 ps beyond it in func and in shift (20 ps from ``top-eco-9``
+   on), legalizes only the new and resized cells, and takes up every signal
+   and clock wire.
 3. The variant ``eco`` then runs the flow's global route (CUGR), detailed
    route, fill, final report and GDS, as the base variant does.
 
