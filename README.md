@@ -144,9 +144,11 @@ floorplan check.
 
     make signoff
 
-rebuilds both levels from RTL to GDS (about four hours of flow on eight
-threads; the slice's database and views are those of its ECO stage, which
-repairs the last misses on the routed slice), runs `signoff` on each and then
+rebuilds both levels from RTL to GDS (about five hours of flow on eight
+threads; each level's database and views are those of its ECO stage: the
+slice's repairs on the routed slice and routes the changed nets again, the
+top's repairs on the routed top and routes the whole top again, about 80
+minutes), runs `signoff` on each and then
 the project's own checks,
 which the sign-off command does not make: scan shift, four-state reset,
 latency on the routed netlists, flat timing, slice port budgets, SLVT share,
