@@ -136,24 +136,45 @@ eco-run:
 	@$(ORFS) FLOW_VARIANT=eco do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-finish do-gds
 
+# Last ECO on the routed top of the variant eco: detoured nets buffered at
+# their drivers and routed again from their pins, port registers onto leaves
+# nearer the mean, repair on the extracted parasitics; every other net keeps
+# its global route, and the flow's detailed route, final report and GDS run
+# again in the variant eco2
+ECO2_RESULTS := $(WORK)/results/asap7/pdi_top/eco2
+ECO2_SETTINGS = $(call settings,FINAL_ECO_.*|FASTROUTE_TCL|GLOBAL_ROUTE_ARGS|DETAILED_ROUTE_.*|SKIP_ANTENNA_.*|FILL_CELLS|PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS)
+eco2: eco
+	@$(STAGE) eco2 $(ECO2_RESULTS)/6_final.gds \
+	  $(STAMPS)/eco $(TOP)/eco_final.tcl $(TOP)/fastroute.tcl $(TOP)/final_report.tcl \
+	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(ECO2_SETTINGS) -- \
+	  $(MAKE) --no-print-directory -f $(TOP)/Makefile eco2-run
+
+eco2-run:
+	@mkdir -p $(ECO2_RESULTS)
+	@$(ORFS) FLOW_VARIANT=eco2 run ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_SDC=$(ROOT)/sdc/pdi_top.sdc ECO_SHIFT_SDC=$(ROOT)/sdc/pdi_top_shift.sdc ECO_RESULTS=$(ECO2_RESULTS) \
+	  RUN_SCRIPT=$(TOP)/eco_final.tcl RUN_LOG_NAME_STEM=eco_final
+	@$(ORFS) FLOW_VARIANT=eco2 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-finish do-gds
+
 # Clock slew and arrival at the slices' clock pins, each corner alone
-clock-pins: eco
+clock-pins: eco2
 	@rm -f $(WORK)/clock_pins.txt
 	@for corner in slow typical fast; do \
-	  $(RUN) CORNERS=$$corner REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  $(RUN) CORNERS=$$corner REPORT_ODB=$(ECO2_RESULTS)/6_final.odb REPORT_SPEF=$(ECO2_RESULTS)/6_final.spef \
 	    REPORT_FILE=$(WORK)/clock_pins.txt RUN_SCRIPT=$(TOP)/report_clock_pins.tcl \
 	    RUN_LOG_NAME_STEM=clock_pins_$$corner || exit 1; \
 	done
 	@cat $(WORK)/clock_pins.txt
 
-# Hand-off views of the routed top after its ECO: timing views one session a corner, from
+# Hand-off views of the routed top after its last ECO: timing views one session a corner, from
 # the extracted parasitics, and the abstract LEF
-views-handoff: eco
+views-handoff: eco2
 	@mkdir -p $(WORK)/abstract
 	@for corner in slow typical fast; do \
 	  $(RUN) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
-	    ABSTRACT_ODB=$(ECO_RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
-	    ABSTRACT_SPEF=$(ECO_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
+	    ABSTRACT_ODB=$(ECO2_RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
+	    ABSTRACT_SPEF=$(ECO2_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
 	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 

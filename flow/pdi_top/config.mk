@@ -138,6 +138,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ECO_SLEW_MARGIN = 20
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = 20
+# The last ECO (variant eco2) keeps every net's global route but for the
+# nets it changes, so its margins need only cover those: slew 5% under the
+# limit, 10 ps beyond the setup and hold limits. Its skew bound is in that
+# session's terms, whose late arrival carries the late derate and both
+# corners' slews: at the ratio that top-route-8 gave (81.0 ps there for
+# 62.3 ps at sign-off), 45 ps stands for about 35 ps at sign-off.
+export FINAL_ECO_SLEW_MARGIN = 5
+export FINAL_ECO_SETUP_MARGIN = 10
+export FINAL_ECO_HOLD_MARGIN = 10
+export FINAL_ECO_SKEW_BOUND = 45
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
