@@ -135,6 +135,15 @@ top-eco-8           pdi_top     ECO, routed    -344.0    -744       -35.2    6,1
 signoff-top-eco-8   pdi_top     sign-off, part -344.0    -744       -35.2    --      --    --         sixth_pass.rst
 top-eco-9           pdi_top     ECO, routed    -182.4    -442       -41.7    7,518   0     --         sixth_pass.rst
 signoff-top-5       pdi_top     sign-off       -182.4    -442       -41.7    --      --    --         sixth_pass.rst
+top-grtp-1          pdi_top     global route   --        --         --       7,311   --    --         seventh_pass.rst
+top-grtp-2          pdi_top     global route   --        --         --       6,983   --    --         seventh_pass.rst
+top-grtp-3          pdi_top     global route   --        --         --       2,916   --    --         seventh_pass.rst
+top-grtp-4          pdi_top     global route   --        --         --       749     --    --         seventh_pass.rst
+top-grtp-5          pdi_top     global route   --        --         --       7,284   --    --         seventh_pass.rst
+top-grtp-6          pdi_top     GR, stopped    --        --         --       --      --    --         seventh_pass.rst
+top-eco-10          pdi_top     ECO, stopped   --        --         --       --      --    --         seventh_pass.rst
+top-eco-11          pdi_top     ECO, routed    +2.0      0.0        --       --      0     --         seventh_pass.rst
+signoff-top-6       pdi_top     sign-off       +2.0      0.0        +2.2     --      --    5,583      seventh_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts
