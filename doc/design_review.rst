@@ -572,10 +572,10 @@ Findings of the sixth pass
        channel under slice 1 went round through the bend and M7 further
        west (-182.4 ps).
      - serious
-     - Open. The strips beside the long leg's slices are closed to M2 to M6
-       in the ECO; the way up from the channel's east end to M7 is the next
-       cause to read.
-     - ``top-eco-8``, ``top-eco-9``
+     - The strips beside the long leg's slices are closed to M2 to M6 in the
+       ECO. The detours are the global router's (row 52); the last ECO
+       routes the detoured nets again from their pins.
+     - ``signoff-top-6`` on ``top-eco-11``: setup +2.0 ps, the legs pass
    * - 49
      - Nets between the L2 end of the short leg and the bend climb round
        slice 0, which M7, running north and south, cannot cross; the
@@ -609,3 +609,44 @@ Findings of the sixth pass
        the ECO, cause it.
      - ``make -f flow/pdi_top/Makefile clock-pins`` on ``top-eco-9``;
        own-checks-6
+   * - 52
+     - CUGR takes a few dozen nets that cross a slice round the leg, up M7
+       at the die's west edge and back along a channel (33 nets of two or
+       three pins, up to 562 um for 186 um), though M7 over slice 1 carries
+       992 of its 2,126 tracks. Its worst gcell is on M4 in the last row
+       under slice 1. Less reserve on M2 to M7 cut the overflow from 7,311
+       to 749 and left 28 to 30 such nets, each time others
+       (``top-grtp-1`` to ``top-grtp-5``).
+     - serious
+     - A last ECO (variant ``eco2``) buffers each such net at its driver,
+       routes the new net from its pins with M2 to M6 closed over the
+       slices, repairs on the extracted parasitics of every other net, and
+       keeps every other net's global route for a full detailed route.
+     - ``signoff-top-6`` on ``top-eco-11``: setup +2.0 ps, hold +2.2 ps,
+       flat timing passes (own-checks-7); 77 slew pins remain on crossing
+       nets that the routers still take 1.5 to 2.2 times their span, so the
+       crowded rows of pins and repeaters under each slice stay the cause;
+       open
+   * - 53
+     - The ten ``scan_out`` ports of the top are driven straight by the
+       ``test_mode`` gates of the chain outputs, with no buffer between:
+       the scan stitch puts the gates of chains 8 and 9 in the place of their
+       port buffers, and the gates of chains 0 to 7, from the RTL, have none
+       either. Sign-off's electrical check failed on it in ``signoff-top-4`` and
+       ``signoff-top-5`` too, where the pending row of slew covered it
+       without naming it.
+     - minor
+     - Open. A buffer between each gate and its port, at the top's scan
+       stitch, needs the top's flow again from placement.
+     - ``signoff-top-6``
+   * - 54
+     - The last ECO moved ``u_ret_xbar/vtxp_valid[1]`` onto a leaf whose
+       flops arrive near the port registers' mean; port register skew now
+       passes (34.5 ps at SS), but the register hangs at that leaf's far end
+       and sees 63.0 ps of clock pin slew at typical. The move bounds the
+       leaf's arrival and distance, not its slew.
+     - minor
+     - Open. The move needs the slew bound of the ECO's first stage (a leaf
+       whose flops see at most 50 ps).
+     - ``signoff-top-6``
+

@@ -108,27 +108,29 @@ slice, each  command bus, return beats, L2 fill, control               550 ps ma
 ============ ========================================================== ==========
 
 ``make check-port-budgets`` times each slice's pins in its placed context of
-the routed top (``slice-eco-7`` in ``top-eco-9``, flat, extracted, run
-own-checks-6) and takes the part of each hop outside the slice against the
+the routed top (``slice-eco-7`` in ``top-eco-11``, flat, extracted, run
+own-checks-7) and takes the part of each hop outside the slice against the
 550 ps late and 0 ps early budgets. It fails, in func:
 
 ======== =================================== ===================================
 slice    late, worst of SS and FF            early, worst of SS and FF
 ======== =================================== ===================================
-0        ``rdr_valid``, 343.1 ps (SS)        ``cmd_fill``, -39.7 ps (FF)
-1        ``req_valid``, 375.2 ps (SS)        ``ret_req_valid``, -78.9 ps (FF)
-2        ``cmd_data[85]``, 760.8 ps (SS)     ``ret_req_port[1]``, -24.1 ps (FF)
-3        ``cmd_data[85]``, 959.4 ps (SS)     ``scan_in[1]``, +43.3 ps (FF)
+0        ``rdr_valid``, 341.3 ps (SS)        ``cmd_data[103]``, -37.7 ps (FF)
+1        ``cmd_data[75]``, 387.1 ps (SS)     ``ret_req_valid``, -61.4 ps (FF)
+2        ``cmd_data[83]``, 483.9 ps (SS)     ``ret_req_port[1]``, -25.9 ps (FF)
+3        ``ret_valid``, 742.3 ps (SS)        ``scan_in[1]``, +43.2 ps (FF)
 ======== =================================== ===================================
 
-The late misses of slices 2 and 3 (8 and 26 pins) are command bus legs that
-the top's route takes round through the bend instead of straight up on M7
-(runs/sixth_pass.rst). The early misses of slices 0 and 1 are hold misses of
-the top registers that take their return requests and give their fills;
-slice 0's clock pin arrives 80.5 ps after slice 1's at SS in the routed top.
-In shift, ``test_mode`` reaches slices 0 and 1 up to 267.7 ps early, and
-slice 3's ``miss_addr[21]`` leaves it 992.9 ps late, a two-cycle path in
-func that shift does not relax. The split of the hop was not changed.
+Flat timing of both levels passes on the same netlists (setup +2.0 ps, hold
++2.2 ps, runs/flat_timing_seventh.rst), so these are misses of the split of
+each hop, not of timing. Slice 3's ``ret_valid`` (9 pins late) runs through
+the top's repeater chain to the return crossbar; the early misses of slices
+0 and 1 (51 and 144 pins at SS) are at the top's hold buffers by the slice
+pins, and slice 0's clock pin arrives about 80 ps after slice 1's at SS in
+the routed top. In shift, ``test_mode`` reaches slices 1 and 0 up to
+266.6 ps and 240.1 ps early, and slice 3's ``ret_valid`` leaves it 742.3 ps
+late; the miss address of the sixth pass (992.9 ps) now leaves slice 2 with
+18.5 ps to spare. The split of the hop was not changed.
 
 Latency
 -------
@@ -137,8 +139,8 @@ Latency
 hit port, index slice and vertex slice on the routed netlists and counts core
 cycles from the accepting edge to the first beat. All 64 combinations take 24
 cycles, so each of the 16 port and slice pairs measures 24 cycles, within the
-bound of 24 (routed slice ``slice-eco-7`` in the routed top ``top-eco-9``,
-run own-checks-6).
+bound of 24 (routed slice ``slice-eco-7`` in the routed top ``top-eco-11``,
+run own-checks-7).
 
 ==== ============ ======== ======== ======== ========
 port index slice  vertex 0 vertex 1 vertex 2 vertex 3
@@ -157,7 +159,7 @@ each 256x128 macro and 0.8 mW for each 64x28 macro. The static drop limit of
 in the top, which is fed from bump areas on M9 about 40 um apart for each rail
 (61 for VDD and 76 for VSS on this outline). The slice drops 0.38% at most,
 at the east tag macro (``signoff-slice-12``), and the top 1.42% (VDD)
-and 1.60% (VSS) (``signoff-top-5``).
+and 1.60% (VSS) (``signoff-top-6``).
 
 Cell counts
 -----------
@@ -170,8 +172,9 @@ level         estimate     this pass      reason
                            without        chains; the routed count leaves out
                            buffers        buffers and ties, as sign-off counts
 ``pdi_top``   16,000       19,223 synth,  the crossbars of an 832-bit return bus,
-                           40,266 placed  about 9,000 hold buffers after the tree and
-                                          3,489 cells of the ECO (``signoff-top-5``)
+                           41,222 placed  about 9,000 hold buffers after the tree,
+                                          3,489 cells of the first ECO and 956 of
+                                          the last (``signoff-top-6``)
 ============= ============ ============== ========================================
 
 Open items
@@ -181,13 +184,15 @@ Each item stands in signoff/pending with its figure and run.
 
 - The slice is signed off (``signoff-slice-12``, on its ECO's database
   ``slice-eco-7``). Its hold slack is +3.0 ps at FF.
-- Top (``signoff-top-5``, on ``top-eco-9``): setup -182.4 ps at SS on six
-  endpoints, four of them command bus legs to slice 3; hold -41.7 ps at FF on
-  231 endpoints; 177 pins over the slew limit and one over capacitance; port
-  register skew 52.8 ps on one register. The top's ECO stage repairs on the
-  routed parasitics and routes the whole top again; the new route takes
-  other nets round than the one that the repair read (runs/sixth_pass.rst).
-- The slice clock pins arrive 283.7 to 364.2 ps at SS in the routed top,
-  against about 20 ps of spread planned.
-- Flat timing and the slice port budgets fail with the top's timing
-  (the table above).
+- Top (``signoff-top-6``, on ``top-eco-11``): setup (+2.0 ps), hold
+  (+2.2 ps), capacitance, port register skew and drop pass. 77 pins are over
+  the slew limit on nets that cross a slice, which the routers take round
+  the crowded rows of pins and repeaters under the slices; the ten
+  ``scan_out`` ports are driven by their ``test_mode`` gates with no buffer
+  between; and one register that the last ECO moved for skew sees 63.0 ps
+  of clock pin slew at typical (runs/seventh_pass.rst).
+- The slice clock pins arrive 282.8 to 360.1 ps at SS in the routed top
+  (``make -f flow/pdi_top/Makefile clock-pins`` on ``top-eco-11``), against
+  about 20 ps of spread planned.
+- Flat timing passes; the slice port budgets fail on the split of the
+  period (the table above).
