@@ -17,17 +17,17 @@ pdi_slice,wire_length_um,271924
 pdi_top,bench_latency_max_cycles,24
 pdi_top,bench_latency_spread_cycles,0
 pdi_top,bench_prims_per_kcycle,1000
-pdi_top,cell_area_um2,5489.85
+pdi_top,cell_area_um2,5583.08
 pdi_top,core_area_um2,182324
 pdi_top,die_area_um2,184030
 pdi_top,excepted_endpoints,2232
 pdi_top,exceptions,16
-pdi_top,hold_slack_ns,-0.041659
+pdi_top,hold_slack_ns,0.0022
 pdi_top,max_delays_ns,1
 pdi_top,multicycles,3
 pdi_top,period_ns,1
 pdi_top,power_mw,145.833
-pdi_top,setup_slack_ns,-0.182372
+pdi_top,setup_slack_ns,0.002003
 pdi_top,synth_cells,19223
 pdi_top,timed_endpoints,28404
-pdi_top,wire_length_um,903484
+pdi_top,wire_length_um,892689

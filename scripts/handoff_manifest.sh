@@ -14,18 +14,27 @@ stamp() {
   echo "$2 stage $(cut -c1-12 "$file")"
 }
 
+# The database of each level is that of its last ECO stage
+final_stage() {
+  case $1 in
+    pdi_slice) echo eco ;;
+    pdi_top) echo eco2 ;;
+    *) echo "handoff_manifest: no final stage for $1" >&2; exit 1 ;;
+  esac
+}
+
 echo "# Hand-off of Yamdrok-PDI, commit $commit ($state work tree), $(date -u +%Y-%m-%dT%H:%MZ)"
 echo "# sha256-prefix  bytes  file  origin"
 cd "$dir"
 for file in $(find . -type f ! -name MANIFEST.txt | sort); do
   level=$(echo "$file" | cut -d/ -f2)
   case $(basename "$file") in
-    6_final.gds|6_final.v|6_final.spef) origin="flow $(stamp "$level" finish)" ;;
+    6_final.gds|6_final.v|6_final.spef) origin="flow $(stamp "$level" "$(final_stage "$level")")" ;;
     *.lef|*.lib)
       if [[ $level == pdi_slice ]]; then
         origin="flow $(stamp "$level" views), one session a corner"
       else
-        origin="flow $(stamp "$level" finish), views-handoff one session a corner"
+        origin="flow $(stamp "$level" "$(final_stage "$level")"), views-handoff one session a corner"
       fi ;;
     *.sdc) origin="sdc/$(basename "$file") at commit $commit" ;;
     pdi_top_bumps.toml) origin="signoff/pdi_top_bumps.toml at commit $commit (scripts/bump_sources.tcl)" ;;
