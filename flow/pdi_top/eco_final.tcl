@@ -44,6 +44,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(TOP_FLOW)/eco_procs.tcl
+set eco_name "ECO final"
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -53,26 +55,6 @@ set_thread_count $::env(NUM_CORES)
 # Detoured nets
 # A signal net of two or three pins, at least 60 um between its pins, whose
 # route is longer than twice that and 30 um more.
-proc eco_wire_length {net} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set previous {}
-  set length 0
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-        || $op == $odb::dbWireDecoder_SHORT} {
-      set previous {}
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [$decoder getPoint]
-      if {[llength $previous]} {
-        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0])
-          + abs([lindex $point 1] - [lindex $previous 1])}]
-      }
-      set previous $point
-    }
-  }
-  return $length
-}
 set detoured {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
@@ -178,60 +160,9 @@ utl::info FLW 969 "ECO final: $index detoured nets buffered at their drivers."
 # Timing with the extracted parasitics, without the detoured nets
 # Their routes go, so they are estimated from their placement, as the nets
 # that the edits and the repair make are.
-proc eco_filter_spef {stale_nets spef} {
-  set stale [dict create]
-  foreach name $stale_nets {
-    dict set stale [string map {\\ {}} $name] 1
-  }
-  set in [open $::env(ECO_SPEF)]
-  set out [open $spef w]
-  set map [dict create]
-  set skip 0
-  set left 0
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*D_NET (\S+)} $line - key]} {
-      set name [expr {[dict exists $map $key] ? [dict get $map $key] : $key}]
-      set skip [dict exists $stale [string map {\\ {}} $name]]
-      incr left $skip
-    } elseif {!$skip && [regexp {^(\*[0-9]+) (\S+)$} $line - key name]} {
-      dict set map $key $name
-    }
-    if {!$skip} {
-      puts $out $line
-    } elseif {[string match {\*END*} $line]} {
-      set skip 0
-    }
-  }
-  close $in
-  close $out
-  if {$left != [dict size $stale]} {
-    utl::error FLW 962 "ECO final: $left of [dict size $stale] changed nets found in $::env(ECO_SPEF)."
-  }
-}
-proc eco_read_parasitics {stale_nets} {
-  set spef $::env(ECO_RESULTS)/eco_final_input.spef
-  eco_filter_spef $stale_nets $spef
-  set ::clock_tree_built 1
-  read_sdc $::env(ECO_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  read_sdc $::env(ECO_SDC)
-  set_propagated_clock [all_clocks]
-}
 set stale_nets [lmap net $detoured {$net getName}]
 eco_read_parasitics $stale_nets
 set_dont_use $::env(DONT_USE_CELLS)
-proc eco_report {stage} {
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  utl::info FLW 963 "ECO final $stage: [sta::max_slew_violation_count] slew and\
-    [sta::max_capacitance_violation_count] capacitance violations."
-}
 eco_report "before the edits"
 
 # Port registers outside the skew bound
@@ -240,28 +171,6 @@ eco_report "before the edits"
 # The session's late arrival carries the late derate and both corners'
 # slews, so its bound lies above sign-off's 50 ps.
 set skew_bound $::env(FINAL_ECO_SKEW_BOUND)
-proc eco_pin {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    utl::error FLW 964 "ECO final: no timing pin $name."
-  }
-  return $pin
-}
-proc eco_net {name} {
-  set net [get_nets -quiet $name]
-  if {![llength $net]} {
-    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {![llength $net]} {
-    utl::error FLW 973 "ECO final: no timing net $name."
-  }
-  return $net
-}
-proc eco_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set trees [dict create]
 set flops [dict create]
 set queue [list [list [[$block findBTerm core_clk] getNet] root]]
