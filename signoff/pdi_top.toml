@@ -2,10 +2,10 @@ include = ["signoff/pdi_top.limits.toml", "signoff/pdi_top_bumps.toml"]
 design = "designs/pdi_top.json"
 patience = 4
 
-# The flow variant: base, eco for the database after the full-route ECO, or
-# eco2 for the database after the last ECO
+# The flow variant: base, eco for the database after the full-route ECO,
+# eco2 and eco3 for the databases after the last two ECOs
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/pdi_top/results/asap7/pdi_top/base/1_2_yosys.v"

@@ -1,7 +1,7 @@
 # pdi_top implementation, from the project root:
 #   make -f flow/pdi_top/Makefile place
 # Targets: views synth floorplan place report congestion check check-selftest
-#          cts grt route finish clock-pins views-handoff clean
+#          cts grt route finish eco eco2 eco3 clock-pins views-handoff clean
 # A stage runs again when the content of its inputs changes.
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -45,7 +45,7 @@ PLACE_SETTINGS = $(call settings,SLEW_MARGIN|CAP_MARGIN|PLACE_.*|POST_GLOBAL_PLA
 CTS_SETTINGS = $(call settings,SLEW_MARGIN|CAP_MARGIN|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|CTS_.*|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|TOP_SDC)
 
 .PHONY: views synth floorplan place report congestion check check-selftest cts grt route finish \
-	eco eco-run clock-pins views-handoff clean
+	eco eco-run eco2 eco2-run eco3 eco3-run clock-pins views-handoff clean
 
 views:
 	@if [ "$(SLICE_VIEWS)" = "$(WORK)/provisional" ]; then \
@@ -145,7 +145,7 @@ ECO2_RESULTS := $(WORK)/results/asap7/pdi_top/eco2
 ECO2_SETTINGS = $(call settings,FINAL_ECO_.*|FASTROUTE_TCL|GLOBAL_ROUTE_ARGS|DETAILED_ROUTE_.*|SKIP_ANTENNA_.*|FILL_CELLS|PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS)
 eco2: eco
 	@$(STAGE) eco2 $(ECO2_RESULTS)/6_final.gds \
-	  $(STAMPS)/eco $(TOP)/eco_final.tcl $(TOP)/fastroute.tcl $(TOP)/final_report.tcl \
+	  $(STAMPS)/eco $(TOP)/eco_final.tcl $(TOP)/eco_procs.tcl $(TOP)/fastroute.tcl $(TOP)/final_report.tcl \
 	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(ECO2_SETTINGS) -- \
 	  $(MAKE) --no-print-directory -f $(TOP)/Makefile eco2-run
 
@@ -157,11 +157,32 @@ eco2-run:
 	@$(ORFS) FLOW_VARIANT=eco2 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-finish do-gds
 
+# Touch-up ECO on the routed top of the variant eco2: nets still over the
+# slew limit buffered at their drivers and routed again from their pins,
+# buffers at the output ports that logic drives, and a buffer of its own for
+# a far clock sink over the slew bound; then the flow's detailed route,
+# final report and GDS again in the variant eco3
+ECO3_RESULTS := $(WORK)/results/asap7/pdi_top/eco3
+ECO3_SETTINGS = $(call settings,TOUCHUP_.*|SCAN_BUFFER|FASTROUTE_TCL|GLOBAL_ROUTE_ARGS|DETAILED_ROUTE_.*|SKIP_ANTENNA_.*|FILL_CELLS|PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS)
+eco3: eco2
+	@$(STAGE) eco3 $(ECO3_RESULTS)/6_final.gds \
+	  $(STAMPS)/eco2 $(TOP)/eco_touchup.tcl $(TOP)/eco_procs.tcl $(TOP)/fastroute.tcl $(TOP)/final_report.tcl \
+	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(ECO3_SETTINGS) -- \
+	  $(MAKE) --no-print-directory -f $(TOP)/Makefile eco3-run
+
+eco3-run:
+	@mkdir -p $(ECO3_RESULTS)
+	@$(ORFS) FLOW_VARIANT=eco3 run ECO_ODB=$(ECO2_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_final.spef \
+	  ECO_SDC=$(ROOT)/sdc/pdi_top.sdc ECO_SHIFT_SDC=$(ROOT)/sdc/pdi_top_shift.sdc ECO_RESULTS=$(ECO3_RESULTS) \
+	  RUN_SCRIPT=$(TOP)/eco_touchup.tcl RUN_LOG_NAME_STEM=eco_touchup
+	@$(ORFS) FLOW_VARIANT=eco3 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-finish do-gds
+
 # Clock slew and arrival at the slices' clock pins, each corner alone
-clock-pins: eco2
+clock-pins: eco3
 	@rm -f $(WORK)/clock_pins.txt
 	@for corner in slow typical fast; do \
-	  $(RUN) CORNERS=$$corner REPORT_ODB=$(ECO2_RESULTS)/6_final.odb REPORT_SPEF=$(ECO2_RESULTS)/6_final.spef \
+	  $(RUN) CORNERS=$$corner REPORT_ODB=$(ECO3_RESULTS)/6_final.odb REPORT_SPEF=$(ECO3_RESULTS)/6_final.spef \
 	    REPORT_FILE=$(WORK)/clock_pins.txt RUN_SCRIPT=$(TOP)/report_clock_pins.tcl \
 	    RUN_LOG_NAME_STEM=clock_pins_$$corner || exit 1; \
 	done
@@ -169,12 +190,12 @@ clock-pins: eco2
 
 # Hand-off views of the routed top after its last ECO: timing views one session a corner, from
 # the extracted parasitics, and the abstract LEF
-views-handoff: eco2
+views-handoff: eco3
 	@mkdir -p $(WORK)/abstract
 	@for corner in slow typical fast; do \
 	  $(RUN) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
-	    ABSTRACT_ODB=$(ECO2_RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
-	    ABSTRACT_SPEF=$(ECO2_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
+	    ABSTRACT_ODB=$(ECO3_RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
+	    ABSTRACT_SPEF=$(ECO3_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
 	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 

@@ -148,6 +148,20 @@ export FINAL_ECO_SLEW_MARGIN = 5
 export FINAL_ECO_SETUP_MARGIN = 10
 export FINAL_ECO_HOLD_MARGIN = 10
 export FINAL_ECO_SKEW_BOUND = 45
+# The touch-up ECO (variant eco3) buffers the nets that eco2's route left
+# over the slew limit with the strongest repeater that the repair had
+# chosen on the legs. Its clock bound stands for 57 ps at typical, 95% of
+# the clock pin limit, at the ratio of vtxp_valid[1]'s slews in top-eco-11
+# (79.2 ps in the session at the slow corner, 63.0 ps at sign-off's
+# typical); CTS clusters are 25 um across, so a sink 50 um from its leaf
+# driver is far.
+export TOUCHUP_BUFFER = BUFx16f_ASAP7_75t_R
+export TOUCHUP_CLOCK_BUFFER = BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG)
+export TOUCHUP_CLOCK_SLEW = 72
+export TOUCHUP_CLOCK_REACH = 50
+export TOUCHUP_SLEW_MARGIN = 5
+export TOUCHUP_SETUP_MARGIN = 10
+export TOUCHUP_HOLD_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

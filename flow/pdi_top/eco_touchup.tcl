@@ -1,0 +1,282 @@
+# Touch-up ECO of the routed top, on the routed database of the variant
+# eco2, written as 5_1_grt of the variant eco3
+#
+# After the variant eco2 (top-eco-11, signoff-top-6) three items stay open:
+# - 77 pins over the slew limit on 64 nets, most of them legs that cross
+#   slice 1 and that the global routers took round its east or west edge,
+#   with 1.5 to 2.2 times their span of route on M2 to M5. The repair of
+#   eco2 could not mend them: it sizes and buffers along the estimated tree,
+#   which is straight, so it left 49 of them as they were;
+# - the ten scan_out ports, driven straight by their test_mode gates;
+# - the clock pin of u_ret_xbar/vtxp_valid[1], which eco2 moved onto a leaf
+#   72 um away for skew, at 63.0 ps of slew at typical.
+# The stage uses eco2's method for the nets that its own route left over
+# the limit: each gets a buffer beside its driver, which takes all its
+# loads, and the new net is routed again from its pins by FastRoute. Every
+# other net keeps its global route, and the flow's detailed route runs
+# again on the whole top from those guides.
+#
+# Environment:
+#   ECO_ODB, ECO_SPEF       routed database of the variant eco2 and its parasitics
+#   ECO_SDC, ECO_SHIFT_SDC  constraints of func and shift
+#   ECO_RESULTS             results folder of the variant eco3
+#   TOUCHUP_BUFFER          master of the buffers on the nets over the slew limit
+#   TOUCHUP_CLOCK_BUFFER    master of a far clock sink's own buffer
+#   TOUCHUP_CLOCK_SLEW      clock pin slew bound in this session, in ps
+#   TOUCHUP_CLOCK_REACH     distance from the leaf driver beyond which a sink is far, in um
+#   TOUCHUP_SLEW_MARGIN     percent under the slew limit that repair aims at
+#   TOUCHUP_SETUP_MARGIN, TOUCHUP_HOLD_MARGIN  margins, in ps
+# Writes 5_1_grt.odb and 5_1_grt.sdc of the variant eco3.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(TOP_FLOW)/eco_procs.tcl
+set eco_name "ECO touch-up"
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_thread_count $::env(NUM_CORES)
+
+# Timing of the routed top
+eco_read_parasitics {}
+set_dont_use $::env(DONT_USE_CELLS)
+eco_report "before the edits"
+
+# Nets over the slew limit
+# Found from the violating pins, so that a load's net and a driver's net are
+# taken alike. Clock nets, and nets with a port, are left to the repair and
+# to the port buffers below.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set slow_nets [dict create]
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {![llength $pin] && [llength [get_ports -quiet $name]]} {
+    continue
+  }
+  if {![llength $pin]} {
+    utl::error FLW 1001 "$eco_name: no timing pin $name in the slew report."
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  dict set slow_nets [$net getName] $net
+}
+utl::info FLW 1002 "$eco_name: [dict size $slow_nets] signal nets over the slew limit."
+
+# Output ports driven by logic
+# Ties and registers may drive a port; any other cell but a buffer or an
+# inverter gets a buffer between it and the port.
+set gated_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock] || [$master isSequential]
+      || [regexp {^(BUF|INV|TIE)} [$master getName]]} {
+    continue
+  }
+  lappend gated_ports $bterm
+}
+utl::info FLW 1003 "$eco_name: [llength $gated_ports] output ports driven by logic."
+
+# Far clock sinks over the slew bound
+# A register pin far from its leaf driver and over the bound gets a buffer
+# of its own beside that driver, which drives the long wire alone.
+set far_sinks {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew <= $::env(TOUCHUP_CLOCK_SLEW)} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  lassign [$iterm getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set reach [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+  if {$reach <= $::env(TOUCHUP_CLOCK_REACH)} {
+    continue
+  }
+  lappend far_sinks $iterm
+  utl::info FLW 1004 [format "%s: %s at %.1f ps of slew, %.1f um from %s." $eco_name \
+    [get_full_name $pin] $slew $reach [[$driver getInst] getName]]
+}
+
+# Placed cells keep their sites, and the fillers go until the route is done
+remove_fillers
+set held [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    dict set held [$inst getName] 1
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Routing layers and capacity, as in the variant eco2
+source $::env(FASTROUTE_TCL)
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_slice* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  foreach layer {M2 M3 M4 M5 M6} {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+  }
+}
+set grt_flags [lsearch -all -inline -regexp [env_var_or_empty GLOBAL_ROUTE_ARGS] \
+  {^-(allow_congestion|verbose)$}]
+pin_access
+global_route -start_incremental {*}$grt_flags
+
+# A buffer between a driver and all of its net's loads
+# The buffer sits at the driver's pin, which for a slice's output lies on
+# the slice's edge. The edits are made in the database, inside the
+# incremental route, and the parasitics are read again afterwards from the
+# start (EST-0104 otherwise).
+proc eco_split {net master name} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set buffer [odb::dbInst_create $block $master $name]
+  set leg [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $leg
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $leg
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $leg
+    }
+  }
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+set db [ord::get_db]
+set stale_nets {}
+set index 0
+dict for {name net} $slow_nets {
+  set master [[[$net getFirstOutput] getInst] getMaster]
+  if {![string match BUF* [$master getName]]} {
+    set master [$db findMaster $::env(TOUCHUP_BUFFER)]
+  }
+  eco_split $net $master touchup_slew_$index
+  lappend stale_nets $name
+  incr index
+}
+set index 0
+foreach bterm $gated_ports {
+  set net [$bterm getNet]
+  eco_split $net [$db findMaster [lindex $::env(SCAN_BUFFER) 0]] touchup_port_$index
+  lappend stale_nets [$net getName]
+  incr index
+}
+set index 0
+foreach iterm $far_sinks {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(TOUCHUP_CLOCK_BUFFER)] touchup_clock_$index]
+  set leaf [odb::dbNet_create $block touchup_clock_${index}_net]
+  $leaf setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $leaf
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend stale_nets [$net getName]
+  incr index
+}
+utl::info FLW 1005 "$eco_name: [dict size $slow_nets] nets, [llength $gated_ports] ports and\
+  [llength $far_sinks] clock sinks buffered."
+eco_read_parasitics $stale_nets
+eco_report "after the edits"
+foreach iterm $far_sinks {
+  set pin [eco_pin $iterm]
+  utl::info FLW 1006 [format "%s: %s now at %.1f ps of slew, arrival %.1f ps." $eco_name \
+    [get_full_name $pin] [get_property $pin slew_max_rise] [get_property $pin arrival_max_rise]]
+}
+
+# Design rules in every mode, then setup, then hold in func and shift
+unset_case_analysis [all_inputs]
+set slew_margin $::env(TOUCHUP_SLEW_MARGIN)
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+eco_report "after design repair"
+repair_timing -setup -setup_margin $::env(TOUCHUP_SETUP_MARGIN) -max_buffer_percent 60
+repair_timing -hold -hold_margin $::env(TOUCHUP_HOLD_MARGIN) -max_buffer_percent 60
+read_sdc $::env(ECO_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(TOUCHUP_HOLD_MARGIN) -max_buffer_percent 60
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+eco_report "after timing repair"
+
+# New and resized cells to legal sites; every other cell keeps its own
+set released 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $held $name]
+      && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 1]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# Every signal and clock wire is taken up; every net keeps its guides, and
+# the changed nets get FastRoute's
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+global_route -end_incremental {*}$grt_flags
+set taken 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+}
+utl::info FLW 1007 "$eco_name: $added cells added, $released resized cells released;\
+  wires of $taken nets taken up for the detailed route."
+foreach inst [$block getInsts] {
+  if {[dict exists $held [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+write_db $::env(ECO_RESULTS)/5_1_grt.odb
+write_sdc -no_timestamp $::env(ECO_RESULTS)/5_1_grt.sdc
