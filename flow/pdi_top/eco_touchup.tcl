@@ -12,9 +12,10 @@
 #   72 um away for skew, at 63.0 ps of slew at typical.
 # The stage uses eco2's method for the nets that its own route left over
 # the limit: each gets a buffer beside its driver, which takes all its
-# loads, and the new net is routed again from its pins by FastRoute. Every
-# other net keeps its global route, and the flow's detailed route runs
-# again on the whole top from those guides.
+# loads, and the new net is routed again from its pins, by FastRoute or,
+# where it crosses the leg's slices, on guides of its own. Every other net
+# keeps its global route, and the flow's detailed route runs again on the
+# whole top from those guides.
 #
 # Environment:
 #   ECO_ODB, ECO_SPEF       routed database of the variant eco2 and its parasitics
@@ -264,6 +265,130 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -end_incremental {*}$grt_flags
+
+# New nets across the leg's slices, on M7 in one column
+# FastRoute took 17 of the 63 new nets 1.3 to 1.7 times their span in
+# top-eco-12, round a slice's edge or on M2 to M5 in the strips beside the
+# slices, where every layer is open; the detailed router follows its guides.
+# A new net whose pins lie below and above one or more slices of the leg
+# therefore gets guides of its own: a via stack at each pin, M6 along the
+# pin's row to one column, and M7 straight over the slices in that column.
+# The column lies at the x of the pin below the slices that is nearest to
+# them, two gcells inside the slices' width and clear of the M7 straps.
+set gcells [$block getGCellGrid]
+set grid_x [$gcells getGridX]
+set grid_y [$gcells getGridY]
+set tech [ord::get_db_tech]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "M7"} {
+        lappend straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_slice* [$inst getName]]} {
+    lappend slices [$inst getBBox]
+  }
+}
+proc eco_guide {net layer via column_from column_to row_from row_to {term 0}} {
+  global grid_x grid_y tech
+  set box [odb::Rect]
+  $box init [lindex $grid_x $column_from] [lindex $grid_y $row_from] \
+    [lindex $grid_x [expr {$column_to + 1}]] [lindex $grid_y [expr {$row_to + 1}]]
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
+  if {$term} {
+    $guide setIsConnectedToTerm 1
+  }
+}
+set guided 0
+foreach net [$block getNets] {
+  if {![string match touchup_slew_*_net [$net getName]]} {
+    continue
+  }
+  set pins {}
+  set inside 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set inside 1
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $x $y]
+  }
+  set ys [lmap pin $pins {lindex $pin 1}]
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set crossed {}
+  foreach box $slices {
+    if {[$box yMin] > $low && [$box yMax] < $high} {
+      lappend crossed $box
+    }
+    foreach pin $pins {
+      lassign $pin x y
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set inside 1
+      }
+    }
+  }
+  if {$inside || ![llength $crossed]} {
+    continue
+  }
+  set left [tcl::mathfunc::max {*}[lmap box $crossed {$box xMin}]]
+  set right [tcl::mathfunc::min {*}[lmap box $crossed {$box xMax}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $crossed {$box yMin}]]
+  set nearest {}
+  foreach pin $pins {
+    if {[lindex $pin 1] < $bottom && (![llength $nearest] || [lindex $pin 1] > [lindex $nearest 1])} {
+      set nearest $pin
+    }
+  }
+  set first [expr {[lsearch -integer -bisect $grid_x $left] + 2}]
+  set last [expr {[lsearch -integer -bisect $grid_x $right] - 2}]
+  set column [lsearch -integer -bisect $grid_x [lindex $nearest 0]]
+  set column [expr {min(max($column, $first), $last)}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5} {
+    set candidate [expr {min(max($column + $step, $first), $last)}]
+    set from [lindex $grid_x $candidate]
+    set to [lindex $grid_x [expr {$candidate + 1}]]
+    set clear 1
+    foreach strap $straps {
+      if {[lindex $strap 0] < $to && [lindex $strap 1] > $from} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      set column $candidate
+      break
+    }
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set rows {}
+  foreach pin $pins {
+    lassign $pin x y
+    set pin_column [lsearch -integer -bisect $grid_x $x]
+    set row [lsearch -integer -bisect $grid_y $y]
+    lappend rows $row
+    eco_guide $net M1 M2 $pin_column $pin_column $row $row 1
+    foreach layer {M2 M3 M4 M5} via {M3 M4 M5 M6} {
+      eco_guide $net $layer $via $pin_column $pin_column $row $row
+    }
+    eco_guide $net M6 M6 [expr {min($pin_column, $column)}] [expr {max($pin_column, $column)}] $row $row
+    eco_guide $net M6 M7 $column $column $row $row
+  }
+  eco_guide $net M7 M7 [expr {$column - 1}] [expr {$column + 1}] \
+    [tcl::mathfunc::min {*}$rows] [tcl::mathfunc::max {*}$rows]
+  incr guided
+}
+utl::info FLW 1008 "$eco_name: $guided new nets across the leg's slices guided on M7 in one column."
 set taken 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
