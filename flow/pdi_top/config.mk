@@ -162,6 +162,7 @@ export TOUCHUP_CLOCK_REACH = 50
 export TOUCHUP_SLEW_MARGIN = 5
 export TOUCHUP_SETUP_MARGIN = 10
 export TOUCHUP_HOLD_MARGIN = 10
+export TOUCHUP_FAR_HOLD = 25
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

@@ -27,6 +27,7 @@
 #   TOUCHUP_CLOCK_REACH     distance from the leaf driver beyond which a sink is far, in um
 #   TOUCHUP_SLEW_MARGIN     percent under the slew limit that repair aims at
 #   TOUCHUP_SETUP_MARGIN, TOUCHUP_HOLD_MARGIN  margins, in ps
+#   TOUCHUP_FAR_HOLD        further hold margin at a far sink, in ps
 # Writes 5_1_grt.odb and 5_1_grt.sdc of the variant eco3.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -235,9 +236,19 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 eco_report "after design repair"
 repair_timing -setup -setup_margin $::env(TOUCHUP_SETUP_MARGIN) -max_buffer_percent 60
+# A far sink's new clock wire is estimated from its placement. At
+# vtxp_valid[1] the session read at least 10.1 ps of hold after repair and
+# the route gave -12.4 ps (top-eco-14), so its hold is repaired further.
+proc eco_far_sink_hold {} {
+  foreach iterm $::far_sinks {
+    set_clock_uncertainty -hold [expr {8 + $::env(TOUCHUP_FAR_HOLD)}] [eco_pin $iterm]
+  }
+}
+eco_far_sink_hold
 repair_timing -hold -hold_margin $::env(TOUCHUP_HOLD_MARGIN) -max_buffer_percent 60
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+eco_far_sink_hold
 repair_timing -hold -hold_margin $::env(TOUCHUP_HOLD_MARGIN) -max_buffer_percent 60
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -271,8 +282,9 @@ global_route -end_incremental {*}$grt_flags
 # top-eco-12, round a slice's edge or on M2 to M5 in the strips beside the
 # slices, where every layer is open; the detailed router follows its guides.
 # A new net whose pins lie below and above one or more slices of the leg
-# therefore gets guides of its own: a via stack at each pin, M6 along the
-# pin's row to one column, and M7 straight over the slices in that column.
+# therefore gets guides of its own: a via stack at each pin, or M5 from the
+# row under the slice to a slice's pin, M6 along the pin's row to one
+# column, and M7 straight over the slices in that column.
 # The column lies at the x of the pin below the slices that is nearest to
 # them, two gcells inside the slices' width and clear of the M7 straps.
 set gcells [$block getGCellGrid]
@@ -314,12 +326,16 @@ foreach net [$block getNets] {
     continue
   }
   set pins {}
+  set slice_pins {}
   set inside 0
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set inside 1
-    }
     lassign [$iterm getAvgXY] found x y
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      # A slice pin is reached on M5 from the gcell row under the slice.
+      set edge [expr {[[[$iterm getInst] getBBox] yMin] - 1}]
+      lappend slice_pins [list $x $y $edge]
+      set y $edge
+    }
     lappend pins [list $x $y]
   }
   set ys [lmap pin $pins {lindex $pin 1}]
@@ -377,9 +393,16 @@ foreach net [$block getNets] {
     set pin_column [lsearch -integer -bisect $grid_x $x]
     set row [lsearch -integer -bisect $grid_y $y]
     lappend rows $row
-    eco_guide $net M1 M2 $pin_column $pin_column $row $row 1
-    foreach layer {M2 M3 M4 M5} via {M3 M4 M5 M6} {
-      eco_guide $net $layer $via $pin_column $pin_column $row $row
+    set slice_pin [lsearch -inline -index 0 -exact -real $slice_pins $x]
+    if {[llength $slice_pin] && [lindex $slice_pin 2] == $y} {
+      set pin_row [lsearch -integer -bisect $grid_y [lindex $slice_pin 1]]
+      eco_guide $net M5 M5 $pin_column $pin_column $row $pin_row 1
+      eco_guide $net M5 M6 $pin_column $pin_column $row $row
+    } else {
+      eco_guide $net M1 M2 $pin_column $pin_column $row $row 1
+      foreach layer {M2 M3 M4 M5} via {M3 M4 M5 M6} {
+        eco_guide $net $layer $via $pin_column $pin_column $row $row
+      }
     }
     eco_guide $net M6 M6 [expr {min($pin_column, $column)}] [expr {max($pin_column, $column)}] $row $row
     eco_guide $net M6 M7 $column $column $row $row
@@ -389,6 +412,34 @@ foreach net [$block getNets] {
   incr guided
 }
 utl::info FLW 1008 "$eco_name: $guided new nets across the leg's slices guided on M7 in one column."
+
+# A far sink's clock wire on M6 and M5
+# FastRoute put touchup_clock_0_net on M2 for 70 um in top-eco-14, under
+# the clock's lowest layer, M4.
+foreach iterm $far_sinks {
+  set net [$iterm getNet]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  set from_column [lsearch -integer -bisect $grid_x $x]
+  set from_row [lsearch -integer -bisect $grid_y $y]
+  lassign [$iterm getAvgXY] found x y
+  set to_column [lsearch -integer -bisect $grid_x $x]
+  set to_row [lsearch -integer -bisect $grid_y $y]
+  eco_guide $net M1 M2 $from_column $from_column $from_row $from_row 1
+  foreach layer {M2 M3 M4 M5} via {M3 M4 M5 M6} {
+    eco_guide $net $layer $via $from_column $from_column $from_row $from_row
+  }
+  eco_guide $net M6 M6 [expr {min($from_column, $to_column)}] [expr {max($from_column, $to_column)}] \
+    $from_row $from_row
+  eco_guide $net M5 M6 $to_column $to_column $from_row $from_row
+  eco_guide $net M5 M5 $to_column $to_column [expr {min($from_row, $to_row)}] [expr {max($from_row, $to_row)}]
+  foreach layer {M4 M3 M2} via {M5 M4 M3} {
+    eco_guide $net $layer $via $to_column $to_column $to_row $to_row
+  }
+  eco_guide $net M1 M2 $to_column $to_column $to_row $to_row 1
+}
 set taken 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
