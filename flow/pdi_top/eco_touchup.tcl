@@ -239,6 +239,7 @@ repair_timing -setup -setup_margin $::env(TOUCHUP_SETUP_MARGIN) -max_buffer_perc
 # A far sink's new clock wire is estimated from its placement. At
 # vtxp_valid[1] the session read at least 10.1 ps of hold after repair and
 # the route gave -12.4 ps (top-eco-14), so its hold is repaired further.
+# A pin's uncertainty replaces the clock's 8 ps, which it therefore adds in.
 proc eco_far_sink_hold {} {
   foreach iterm $::far_sinks {
     set_clock_uncertainty -hold [expr {8 + $::env(TOUCHUP_FAR_HOLD)}] [eco_pin $iterm]
