@@ -194,11 +194,16 @@ dict for {name net} $slow_nets {
   lappend stale_nets $name
   incr index
 }
+# The port's net keeps the port's name, which the netlist writer would
+# otherwise give to the gate's net as well: in top-eco-14 the written
+# netlist drove scan_out[0] from both the gate and the buffer, a loop that
+# sign-off's equivalence check found.
 set index 0
 foreach bterm $gated_ports {
   set net [$bterm getNet]
-  eco_split $net [$db findMaster [lindex $::env(SCAN_BUFFER) 0]] touchup_port_$index
   lappend stale_nets [$net getName]
+  eco_split $net [$db findMaster [lindex $::env(SCAN_BUFFER) 0]] touchup_port_$index
+  $net swapNetNames [$bterm getNet]
   incr index
 }
 set index 0
