@@ -624,9 +624,8 @@ Findings of the sixth pass
        keeps every other net's global route for a full detailed route.
      - ``signoff-top-6`` on ``top-eco-11``: setup +2.0 ps, hold +2.2 ps,
        flat timing passes (own-checks-7); 77 slew pins remain on crossing
-       nets that the routers still take 1.5 to 2.2 times their span, so the
-       crowded rows of pins and repeaters under each slice stay the cause;
-       open
+       nets that the routers still take 1.5 to 2.2 times their span; open,
+       and row 55 gives their cause
    * - 53
      - The ten ``scan_out`` ports of the top are driven straight by the
        ``test_mode`` gates of the chain outputs, with no buffer between:
@@ -636,9 +635,12 @@ Findings of the sixth pass
        ``signoff-top-5`` too, where the pending row of slew covered it
        without naming it.
      - minor
-     - Open. A buffer between each gate and its port, at the top's scan
-       stitch, needs the top's flow again from placement.
-     - ``signoff-top-6``
+     - A buffer between each gate and its port, at the top's scan stitch,
+       needs the top's flow again from placement. The touch-up ECO (variant
+       ``eco3``) puts one between each output port and any logic gate that
+       drives it, the ports' nets keeping their names (row 56).
+     - ``signoff-top-6``; ``signoff-top-7`` on ``top-eco-14``: the port
+       buffer item passes; open in the build, which signs off ``eco2``
    * - 54
      - The last ECO moved ``u_ret_xbar/vtxp_valid[1]`` onto a leaf whose
        flops arrive near the port registers' mean; port register skew now
@@ -646,7 +648,40 @@ Findings of the sixth pass
        and sees 63.0 ps of clock pin slew at typical. The move bounds the
        leaf's arrival and distance, not its slew.
      - minor
-     - Open. The move needs the slew bound of the ECO's first stage (a leaf
-       whose flops see at most 50 ps).
-     - ``signoff-top-6``
-
+     - The touch-up ECO gives a register clock pin over 72 ps at the slow
+       corner in its session (about 57 ps at typical) and more than 50 um
+       from its leaf driver a clock buffer of its own beside that driver,
+       routed on M6 and M5, and repairs that register's hold 25 ps further.
+     - ``signoff-top-7`` on ``top-eco-14``: clock pin slew passes, port
+       register skew 45.2 ps at SS, but hold -12.8 ps at that register's
+       scan input with the clock net on M2; the guides and the hold margin
+       followed (``top-eco-16``, not finished); open in the build
+   * - 55
+     - The slew misses of ``top-eco-11`` are in the guides: CUGR's, and
+       FastRoute's in the ECO, take crossing nets over slice 1 in M7 at its
+       east or west edge, or on M3 and M5 in the strips beside it, which are
+       open on every layer, so that 140 to 160 um legs get 1.5 to 2.2 times
+       that on M2 to M5. Closing M7 near the edges and M2 to M6 in the strips
+       to FastRoute moved the nets to other edge columns, since it may
+       overflow a closed gcell (``frprobe``). The repair of the ECO judges
+       these nets by their extracted slew but rebuffers them along a straight
+       estimated tree, and left 49 as they were.
+     - serious
+     - The touch-up ECO buffers each net over the slew limit at its driver
+       and gives each new net across the leg's slices guides of its own: a
+       via stack at each pin, or M5 up to a slice's pin, M6 along the pins'
+       rows, and M7 straight over the slices in one column clear of the
+       straps.
+     - ``signoff-top-7`` on ``top-eco-14``: 13 slew pins, worst 422.2 ps
+       (77 and 779.5 ps before); ``top-eco-16``, which guides slice pins
+       too, converges more slowly (6,809 violations after two passes); open
+   * - 56
+     - A split that moves a port onto a new net leaves the port's name on
+       the driving gate's net; the netlist writer then drives the port from
+       the gate and, through an assign, from the buffer that reads it: ten
+       combinational loops and nets with fighting drivers at ``scan_out``,
+       and 107 registers that the RTL comparison cannot match.
+     - serious
+     - The touch-up ECO swaps the two nets' names after each port split.
+     - ``signoff-top-7`` on ``top-eco-14`` found it; the fix is in
+       ``top-eco-16``, not yet signed off; open

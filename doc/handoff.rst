@@ -191,6 +191,13 @@ Each item stands in signoff/pending with its figure and run.
   ``scan_out`` ports are driven by their ``test_mode`` gates with no buffer
   between; and one register that the last ECO moved for skew sees 63.0 ps
   of clock pin slew at typical (runs/seventh_pass.rst).
+- A touch-up ECO of the top (variant ``eco3``) buffers the nets still over
+  the slew limit and routes them across the slices on guides of its own,
+  buffers the ``scan_out`` ports, and gives the far clock sink a buffer of
+  its own. Its first complete run left 13 slew pins (worst 422.2 ps) and
+  passed the port buffers and the clock pins, but missed hold by 12.8 ps
+  (``signoff-top-7`` on ``top-eco-14``). It is not yet part of the hand-off,
+  whose views come from ``eco2`` (runs/eighth_pass.rst).
 - The slice clock pins arrive 282.8 to 360.1 ps at SS in the routed top
   (``make -f flow/pdi_top/Makefile clock-pins`` on ``top-eco-11``), against
   about 20 ps of spread planned.

@@ -144,6 +144,12 @@ top-grtp-6          pdi_top     GR, stopped    --        --         --       -- 
 top-eco-10          pdi_top     ECO, stopped   --        --         --       --      --    --         seventh_pass.rst
 top-eco-11          pdi_top     ECO, routed    +2.0      0.0        --       --      0     --         seventh_pass.rst
 signoff-top-6       pdi_top     sign-off       +2.0      0.0        +2.2     --      --    5,583      seventh_pass.rst
+top-eco-12          pdi_top     ECO, stopped   --        --         --       --      39    --         eighth_pass.rst
+top-eco-13          pdi_top     ECO, killed    --        --         --       --      10    --         eighth_pass.rst
+top-eco-14          pdi_top     ECO, routed    +16.2     0.0        -12.4    --      0     --         eighth_pass.rst
+signoff-top-7       pdi_top     sign-off       +16.2     0.0        -12.8    --      --    --         eighth_pass.rst
+top-eco-15          pdi_top     ECO, stopped   --        --         --       --      --    --         eighth_pass.rst
+top-eco-16          pdi_top     ECO, routing   --        --         --       --      6,809 --         eighth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

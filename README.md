@@ -88,7 +88,10 @@ redirect stage registers the L2 port's fill beat and its early flag, since
 the fill crossed 450 um from the short leg's end to the bend in one cycle
 (`b03c211`). The bench, coverage and mutants were run again on each. The
 slice figures come from the flow of commit `584b60f` (`slice-route-8` and its
-ECO `slice-eco-7`), the top's from commit `971e999`: `top-route-8` (the flow
+ECO `slice-eco-7`), the top's from commit `971e999` (the commits since
+then add the touch-up stage `eco3`, which `make signoff` does not run yet,
+and move `eco2`'s procedures to a file of their own with its commands
+unchanged): `top-route-8` (the flow
 of `top-route-6` on the views and GDS of `slice-eco-7`, whose stages that
 commit finds unchanged), its first ECO `top-eco-9` (commit `3d17fc1`,
 unchanged since) and its last ECO `top-eco-11`.
@@ -118,6 +121,18 @@ cause in [runs/](runs/runs.rst):
   moved for skew, at 63.0 ps of clock pin slew. The slice clock pins,
   matched within 10 ps in the placement estimate, arrive 282.8 to 360.1 ps
   at SS once routed.
+- Touch-up ECO of the top (variant `eco3`, runs/eighth_pass.rst), not yet
+  part of `make signoff`: the slew misses come from the global routers'
+  guides, which take crossing legs over slice 1 at its edges or through the
+  strips beside it on M2 to M5. The stage buffers every net over the slew
+  limit at its driver and routes the new nets across the slices on M7 guides
+  of its own, buffers the ten `scan_out` ports, and gives the far clock sink
+  a buffer of its own. Its first complete run (`top-eco-14`,
+  `signoff-top-7`) took the slew pins from 77 to 13 (worst 422.2 ps) and
+  passed the port buffers and the clock pins, but missed hold by 12.8 ps at
+  that register and left the port's name on the gate's net, which made ten
+  loops at `scan_out`. Both are fixed in the stage; its run with the fixes
+  (`top-eco-16`) had not finished routing when these figures were taken.
 - Flat timing of both levels passes (own-checks-7,
   runs/flat_timing_seventh.rst). The slice port budgets fail on the split
   of the period: slice 3's `ret_valid` late, test_mode early in shift, and
@@ -159,7 +174,9 @@ slice's repairs on the routed slice and routes the changed nets again; the
 top's first repairs on the routed top and routes the whole top again, about
 80 minutes, and its last buffers the nets that that route took round the
 leg, repairs again and routes the whole top from the kept global routes,
-about 70 minutes), runs `signoff` on each and then
+about 70 minutes; the touch-up ECO after it, `make -f
+flow/pdi_top/Makefile eco3`, is not yet part of it), runs `signoff` on each
+and then
 the project's own checks,
 which the sign-off command does not make: scan shift, four-state reset,
 latency on the routed netlists, flat timing, slice port budgets, SLVT share,
