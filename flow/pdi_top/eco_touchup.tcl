@@ -1,34 +1,4 @@
-# Touch-up ECO of the routed top, on the routed database of the variant
-# eco2, written as 5_1_grt of the variant eco3
-#
-# After the variant eco2 (top-eco-11, signoff-top-6) three items stay open:
-# - 77 pins over the slew limit on 64 nets, most of them legs that cross
-#   slice 1 and that the global routers took round its east or west edge,
-#   with 1.5 to 2.2 times their span of route on M2 to M5. The repair of
-#   eco2 could not mend them: it sizes and buffers along the estimated tree,
-#   which is straight, so it left 49 of them as they were;
-# - the ten scan_out ports, driven straight by their test_mode gates;
-# - the clock pin of u_ret_xbar/vtxp_valid[1], which eco2 moved onto a leaf
-#   72 um away for skew, at 63.0 ps of slew at typical.
-# The stage uses eco2's method for the nets that its own route left over
-# the limit: each gets a buffer beside its driver, which takes all its
-# loads, and the new net is routed again from its pins, by FastRoute or,
-# where it crosses the leg's slices, on guides of its own. Every other net
-# keeps its global route, and the flow's detailed route runs again on the
-# whole top from those guides.
-#
-# Environment:
-#   ECO_ODB, ECO_SPEF       routed database of the variant eco2 and its parasitics
-#   ECO_SDC, ECO_SHIFT_SDC  constraints of func and shift
-#   ECO_RESULTS             results folder of the variant eco3
-#   TOUCHUP_BUFFER          master of the buffers on the nets over the slew limit
-#   TOUCHUP_CLOCK_BUFFER    master of a far clock sink's own buffer
-#   TOUCHUP_CLOCK_SLEW      clock pin slew bound in this session, in ps
-#   TOUCHUP_CLOCK_REACH     distance from the leaf driver beyond which a sink is far, in um
-#   TOUCHUP_SLEW_MARGIN     percent under the slew limit that repair aims at
-#   TOUCHUP_SETUP_MARGIN, TOUCHUP_HOLD_MARGIN  margins, in ps
-#   TOUCHUP_FAR_HOLD        further hold margin at a far sink, in ps
-# Writes 5_1_grt.odb and 5_1_grt.sdc of the variant eco3.
+# Touch-up ECO on the routed top of the variant eco2, written as 5_1_grt of the variant eco3
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -46,9 +16,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 eco_report "before the edits"
 
 # Nets over the slew limit
-# Found from the violating pins, so that a load's net and a driver's net are
-# taken alike. Clock nets, and nets with a port, are left to the repair and
-# to the port buffers below.
+# Most are legs across slice 1 that the global routers took round its edges
+# on M2 to M5 (top-eco-11). eco2's repair rebuffers along the estimated
+# tree, which is straight, and left 49 of them as they were, so each gets a
+# buffer beside its driver below and the new net is routed again from its
+# pins. They are found from the violating pins, so that a load's net and a
+# driver's net are taken alike. Clock nets, and nets with a port, are left
+# to the repair and to the port buffers.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
