@@ -655,7 +655,7 @@ Findings of the sixth pass
      - ``signoff-top-7`` on ``top-eco-14``: clock pin slew passes, port
        register skew 45.2 ps at SS, but hold -12.8 ps at that register's
        scan input with the clock net on M2; the guides and the hold margin
-       followed (``top-eco-16``, not finished); open in the build
+       followed (``top-eco-16``, stopped); open in the build
    * - 55
      - The slew misses of ``top-eco-11`` are in the guides: CUGR's, and
        FastRoute's in the ECO, take crossing nets over slice 1 in M7 at its
@@ -674,7 +674,7 @@ Findings of the sixth pass
        straps.
      - ``signoff-top-7`` on ``top-eco-14``: 13 slew pins, worst 422.2 ps
        (77 and 779.5 ps before); ``top-eco-16``, which guides slice pins
-       too, converges more slowly (6,809 violations after two passes); open
+       too, did not converge (6,341 violations after three passes); open
    * - 56
      - A split that moves a port onto a new net leaves the port's name on
        the driving gate's net; the netlist writer then drives the port from
@@ -683,5 +683,5 @@ Findings of the sixth pass
        and 107 registers that the RTL comparison cannot match.
      - serious
      - The touch-up ECO swaps the two nets' names after each port split.
-     - ``signoff-top-7`` on ``top-eco-14`` found it; the fix is in
-       ``top-eco-16``, not yet signed off; open
+     - ``signoff-top-7`` on ``top-eco-14`` found it; the fix is in the
+       stage, whose run ``top-eco-16`` was stopped unrouted; open

@@ -159,26 +159,29 @@ one hold buffer::
     ECO touch-up: 51 new nets across the leg's slices guided on M7 in one column.
     ECO touch-up: 122 cells added, 2 resized cells released; wires of 42467 nets taken up for the detailed route.
 
-Its detailed route converges more slowly than ``top-eco-14``'s: 20,914 and
-6,809 violations after its first two passes, against 14,959 and 1,346, with
-207 spacing and 123 end-of-line violations on M7 and 591 shorts on M6 after
-the second pass, where ``top-eco-14`` had 2, none and 14. The eight new
-guided nets share columns with the others, whose lower pins sit in the same
-stretch of the row under slice 1; a column chosen without the other new
-nets' columns is the likely cause, not yet read gcell by gcell.
+Its detailed route did not converge: 20,914, 6,809 and 6,341 violations
+after its first three passes, against 14,959, 1,346 and 928 in
+``top-eco-14``, with 207 spacing and 123 end-of-line violations on M7 and
+591 shorts on M6 after the second pass, where ``top-eco-14`` had 2, none and
+14. It was stopped in its fourth pass. Shared columns are not the
+difference: 19 of the 51 guided nets share a gcell column with another, and
+17 of the 43 in ``top-eco-14``. What is new are the eight nets to slice
+pins, whose M6 guide runs along the gcell row just under the slice's pins,
+where the other legs drop from M7 to those pins; the column of such a net
+belongs at its slice pin's x, with the jog in the row of its lower pin.
+This is read from the guides and the router's counts, not yet from its
+markers.
 
-The run had not finished when this record was written, and no sign-off of
-it was made. Sign-off, the clock-pin report, the views and the hand-off
+No sign-off of ``top-eco-16`` was made. Sign-off, the clock-pin report, the views and the hand-off
 therefore stay on the variant ``eco2`` (``signoff-top-6``), and
 ``make -f flow/pdi_top/Makefile eco3`` builds the touch-up stage on its own.
 
 Next
 ----
 
-- Finish ``top-eco-16``, read its slew, hold and loops at sign-off, and take
-  the stage into ``make signoff`` once it signs off better than ``eco2``.
-- Spread the new nets' M7 columns so that no two share a gcell column where
-  they can avoid it, if ``top-eco-16`` does not converge.
+- Put the M7 column of a net to a slice pin at that pin's x, run the stage
+  again, read its slew, hold and loops at sign-off, and take it into
+  ``make signoff`` once it signs off better than ``eco2``.
 - Read the 13 remaining slew pins of ``signoff-top-7``: all but the two
   slice pins are FastRoute nets or nets that the detailed route left off
   their guides.

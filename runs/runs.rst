@@ -149,7 +149,7 @@ top-eco-13          pdi_top     ECO, killed    --        --         --       -- 
 top-eco-14          pdi_top     ECO, routed    +16.2     0.0        -12.4    --      0     --         eighth_pass.rst
 signoff-top-7       pdi_top     sign-off       +16.2     0.0        -12.8    --      --    --         eighth_pass.rst
 top-eco-15          pdi_top     ECO, stopped   --        --         --       --      --    --         eighth_pass.rst
-top-eco-16          pdi_top     ECO, routing   --        --         --       --      6,809 --         eighth_pass.rst
+top-eco-16          pdi_top     ECO, stopped   --        --         --       --      6,341 --         eighth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

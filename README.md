@@ -131,8 +131,9 @@ cause in [runs/](runs/runs.rst):
   `signoff-top-7`) took the slew pins from 77 to 13 (worst 422.2 ps) and
   passed the port buffers and the clock pins, but missed hold by 12.8 ps at
   that register and left the port's name on the gate's net, which made ten
-  loops at `scan_out`. Both are fixed in the stage; its run with the fixes
-  (`top-eco-16`) had not finished routing when these figures were taken.
+  loops at `scan_out`. Both are fixed in the stage, but its run with the fixes
+  (`top-eco-16`), which also guides the nets to slice pins, did not
+  converge in detailed routing and was stopped.
 - Flat timing of both levels passes (own-checks-7,
   runs/flat_timing_seventh.rst). The slice port budgets fail on the split
   of the period: slice 3's `ret_valid` late, test_mode early in shift, and
