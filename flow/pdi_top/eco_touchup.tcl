@@ -265,8 +265,12 @@ global_route -end_incremental {*}$grt_flags
 # therefore gets guides of its own: a via stack at each pin, or M5 from the
 # row under the slice to a slice's pin, M6 along the pin's row to one
 # column, and M7 straight over the slices in that column.
-# The column lies at the x of the pin below the slices that is nearest to
-# them, two gcells inside the slices' width and clear of the M7 straps.
+# The column lies at the x of a slice's pin above the slices, else at the x
+# of the pin below that is nearest to them, two gcells inside the slices'
+# width and clear of the M7 straps. A jog on M6 in the row under a slice's
+# pins crosses the other legs that drop to those pins, which in top-eco-16
+# left 591 M6 shorts in that row after two passes, so a net to a slice's pin
+# jogs in its lower pin's row instead.
 set gcells [$block getGCellGrid]
 set grid_x [$gcells getGridX]
 set grid_y [$gcells getGridY]
@@ -311,8 +315,14 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      # A slice pin is reached on M5 from the gcell row under the slice.
-      set edge [expr {[[[$iterm getInst] getBBox] yMin] - 1}]
+      # A slice pin is reached on M5 from the gcell row just outside the
+      # slice's edge that holds it. Slice 0 is mirrored, so its pins face up.
+      set box [[$iterm getInst] getBBox]
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set edge [expr {[$box yMin] - 1}]
+      } else {
+        set edge [expr {[$box yMax] + 1}]
+      }
       lappend slice_pins [list $x $y $edge]
       set y $edge
     }
@@ -339,10 +349,16 @@ foreach net [$block getNets] {
   set left [tcl::mathfunc::max {*}[lmap box $crossed {$box xMin}]]
   set right [tcl::mathfunc::min {*}[lmap box $crossed {$box xMax}]]
   set bottom [tcl::mathfunc::min {*}[lmap box $crossed {$box yMin}]]
+  set top [tcl::mathfunc::max {*}[lmap box $crossed {$box yMax}]]
   set nearest {}
   foreach pin $pins {
     if {[lindex $pin 1] < $bottom && (![llength $nearest] || [lindex $pin 1] > [lindex $nearest 1])} {
       set nearest $pin
+    }
+  }
+  foreach slice_pin $slice_pins {
+    if {[lindex $slice_pin 2] > $top} {
+      set nearest $slice_pin
     }
   }
   set first [expr {[lsearch -integer -bisect $grid_x $left] + 2}]
@@ -376,7 +392,7 @@ foreach net [$block getNets] {
     set slice_pin [lsearch -inline -index 0 -exact -real $slice_pins $x]
     if {[llength $slice_pin] && [lindex $slice_pin 2] == $y} {
       set pin_row [lsearch -integer -bisect $grid_y [lindex $slice_pin 1]]
-      eco_guide $net M5 M5 $pin_column $pin_column $row $pin_row 1
+      eco_guide $net M5 M5 $pin_column $pin_column [expr {min($row, $pin_row)}] [expr {max($row, $pin_row)}] 1
       eco_guide $net M5 M6 $pin_column $pin_column $row $row
     } else {
       eco_guide $net M1 M2 $pin_column $pin_column $row $row 1
