@@ -110,8 +110,16 @@ foreach dir $sessions {
       fail "$session: core_clk period $period in the flat run, [dict get $slice_clock period] in the slice constraints"
       break
     }
-    if {$constant ne ""} {
+    if {$constant in {0 1}} {
       dict lappend skipped $slice "$pin (constant $constant)"
+      continue
+    }
+    if {$constant eq "gated"} {
+      dict lappend skipped $slice "$pin (behind a held gate)"
+      continue
+    }
+    if {$constant ne ""} {
+      fail "$session: $slice/$pin has an unknown constant field '$constant'"
       continue
     }
     foreach {side measured} [list max $setup_time min $hold_time] {
@@ -163,8 +171,9 @@ foreach dir $sessions {
     if {[dict exists $skipped $slice]} {
       set list [dict get $skipped $slice]
       set constants [llength [lsearch -all $list {*(constant *}]]
-      puts [format "port-budgets: %-11s %-8s not judged: %d constant pins, %d pin sides without a timed path: %s%s" \
-        $session $slice $constants [expr {[llength $list] - $constants}] [lrange $list 0 3] \
+      set gated [llength [lsearch -all $list {*(behind a held gate)}]]
+      puts [format "port-budgets: %-11s %-8s not judged: %d constant pins, %d pins behind held gates, %d pin sides without a timed path: %s%s" \
+        $session $slice $constants $gated [expr {[llength $list] - $constants - $gated}] [lrange $list 0 3] \
         [expr {[llength $list] > 4 ? " ..." : ""}]]
     }
     # Only a pin held constant by case analysis may go unjudged.

@@ -33,25 +33,6 @@ foreach slice $::env(FLAT_SLICES) {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 
-# Constraints
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
-# OpenSTA passes no rising edge through a clock gate whose test enable is held
-# at 1, which leaves every gated register of shift untimed. test_mode drives
-# nothing but those test enables, so it is left free here and both gate
-# states are timed.
-if {$::env(FLAT_MODE) eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-}
-
-# The top's constraints derate only its own SRAM master, so the slices' other
-# SRAM gets the 10% of the slice constraints here.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x28]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x28]
-
 # Pin helpers
 proc value {pin property} {
   set text [get_property $pin $property]
@@ -86,6 +67,36 @@ proc drives {pin} {
   }
   return [expr {$direction in {output bidirect tristate}}]
 }
+
+# Constraints
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is held
+# at 1, which leaves every gated register of shift untimed. test_mode drives
+# nothing but those test enables, so it is left free here and both gate
+# states are timed. The slice pins that it holds stay constants for the port
+# budgets, as they are in func.
+set mode_held [dict create]
+if {$::env(FLAT_MODE) eq "shift"} {
+  foreach slice $::env(FLAT_SLICES) {
+    foreach pin [get_pins $slice/*] {
+      foreach leaf [leaf_pins $pin] {
+        if {[sta::pin_sim_logic_value $leaf] in {0 1}} {
+          dict set mode_held [get_full_name $pin] [sta::pin_sim_logic_value $leaf]
+        }
+      }
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+}
+
+# The top's constraints derate only its own SRAM master, so the slices' other
+# SRAM gets the 10% of the slice constraints here.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x28]
 
 # Timing
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
@@ -286,9 +297,43 @@ foreach slice $::env(FLAT_SLICES) {
     set second ""
     set from ""
     set constant ""
+    if {[dict exists $mode_held $name]} {
+      set constant [dict get $mode_held $name]
+    }
     foreach leaf $leaves {
       if {[sta::pin_sim_logic_value $leaf] in {0 1}} {
         set constant [sta::pin_sim_logic_value $leaf]
+      }
+    }
+
+    # An output whose every load outside is a gate that the mode holds (a
+    # chain output of func, behind its test_mode gate) has no path to time.
+    if {$constant eq "" && $direction eq "output"} {
+      set held 0
+      set free 0
+      foreach leaf $leaves {
+        if {[inside $leaf $slice] || [drives $leaf]} {
+          continue
+        }
+        if {[get_property $leaf is_port]} {
+          incr free
+          continue
+        }
+        set outputs [get_pins -quiet -of_objects [get_cells -quiet -of_objects $leaf] -filter "direction == output"]
+        set open [expr {![llength $outputs]}]
+        foreach output $outputs {
+          if {[sta::pin_sim_logic_value $output] ni {0 1}} {
+            set open 1
+          }
+        }
+        if {$open} {
+          incr free
+        } else {
+          incr held
+        }
+      }
+      if {$held && !$free} {
+        set constant gated
       }
     }
     if {$direction eq "input"} {
