@@ -3,10 +3,9 @@ design = "designs/pdi_top.json"
 patience = 4
 
 # The flow variant: base, eco for the database after the full-route ECO,
-# eco2 for the database after the last ECO, or eco3 for the touch-up ECO
-# that follows it, which is not yet part of the build's sign-off
+# eco2 and eco3 for the databases after the last two ECOs
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/pdi_top/results/asap7/pdi_top/base/1_2_yosys.v"

@@ -161,9 +161,7 @@ eco2-run:
 # slew limit buffered at their drivers and routed again from their pins,
 # buffers at the output ports that logic drives, and a buffer of its own for
 # a far clock sink over the slew bound; then the flow's detailed route,
-# final report and GDS again in the variant eco3. Sign-off, the views and
-# the clock-pin report stay on eco2 until a run of this stage signs off
-# better.
+# final report and GDS again in the variant eco3
 ECO3_RESULTS := $(WORK)/results/asap7/pdi_top/eco3
 ECO3_SETTINGS = $(call settings,TOUCHUP_.*|SCAN_BUFFER|FASTROUTE_TCL|GLOBAL_ROUTE_ARGS|DETAILED_ROUTE_.*|SKIP_ANTENNA_.*|FILL_CELLS|PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS)
 eco3: eco2
@@ -181,10 +179,10 @@ eco3-run:
 	  do-finish do-gds
 
 # Clock slew and arrival at the slices' clock pins, each corner alone
-clock-pins: eco2
+clock-pins: eco3
 	@rm -f $(WORK)/clock_pins.txt
 	@for corner in slow typical fast; do \
-	  $(RUN) CORNERS=$$corner REPORT_ODB=$(ECO2_RESULTS)/6_final.odb REPORT_SPEF=$(ECO2_RESULTS)/6_final.spef \
+	  $(RUN) CORNERS=$$corner REPORT_ODB=$(ECO3_RESULTS)/6_final.odb REPORT_SPEF=$(ECO3_RESULTS)/6_final.spef \
 	    REPORT_FILE=$(WORK)/clock_pins.txt RUN_SCRIPT=$(TOP)/report_clock_pins.tcl \
 	    RUN_LOG_NAME_STEM=clock_pins_$$corner || exit 1; \
 	done
@@ -192,12 +190,12 @@ clock-pins: eco2
 
 # Hand-off views of the routed top after its last ECO: timing views one session a corner, from
 # the extracted parasitics, and the abstract LEF
-views-handoff: eco2
+views-handoff: eco3
 	@mkdir -p $(WORK)/abstract
 	@for corner in slow typical fast; do \
 	  $(RUN) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
-	    ABSTRACT_ODB=$(ECO2_RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
-	    ABSTRACT_SPEF=$(ECO2_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
+	    ABSTRACT_ODB=$(ECO3_RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
+	    ABSTRACT_SPEF=$(ECO3_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
 	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
