@@ -150,6 +150,8 @@ top-eco-14          pdi_top     ECO, routed    +16.2     0.0        -12.4    -- 
 signoff-top-7       pdi_top     sign-off       +16.2     0.0        -12.8    --      --    --         eighth_pass.rst
 top-eco-15          pdi_top     ECO, stopped   --        --         --       --      --    --         eighth_pass.rst
 top-eco-16          pdi_top     ECO, stopped   --        --         --       --      6,341 --         eighth_pass.rst
+top-eco-17          pdi_top     ECO, routed    +17.0     0.0        -4.8     --      0     --         ninth_pass.rst
+signoff-top-8       pdi_top     sign-off       +17.0     0.0        +4.0     --      --    5,604      ninth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts
