@@ -639,8 +639,8 @@ Findings of the sixth pass
        needs the top's flow again from placement. The touch-up ECO (variant
        ``eco3``) puts one between each output port and any logic gate that
        drives it, the ports' nets keeping their names (row 56).
-     - ``signoff-top-6``; ``signoff-top-7`` on ``top-eco-14``: the port
-       buffer item passes; open in the build, which signs off ``eco2``
+     - ``signoff-top-7`` on ``top-eco-14`` and ``signoff-top-8`` on
+       ``top-eco-17``: the port buffer item passes; closed
    * - 54
      - The last ECO moved ``u_ret_xbar/vtxp_valid[1]`` onto a leaf whose
        flops arrive near the port registers' mean; port register skew now
@@ -654,8 +654,9 @@ Findings of the sixth pass
        routed on M6 and M5, and repairs that register's hold 25 ps further.
      - ``signoff-top-7`` on ``top-eco-14``: clock pin slew passes, port
        register skew 45.2 ps at SS, but hold -12.8 ps at that register's
-       scan input with the clock net on M2; the guides and the hold margin
-       followed (``top-eco-16``, stopped); open in the build
+       scan input with the clock net on M2; with the guides and the hold
+       margin, ``signoff-top-8`` on ``top-eco-17``: clock pin slew 59.2 ps,
+       skew 40.2 ps, hold +4.0 ps; closed
    * - 55
      - The slew misses of ``top-eco-11`` are in the guides: CUGR's, and
        FastRoute's in the ECO, take crossing nets over slice 1 in M7 at its
@@ -673,8 +674,8 @@ Findings of the sixth pass
        rows, and M7 straight over the slices in one column clear of the
        straps.
      - ``signoff-top-7`` on ``top-eco-14``: 13 slew pins, worst 422.2 ps
-       (77 and 779.5 ps before); ``top-eco-16``, which guides slice pins
-       too, did not converge (6,341 violations after three passes); open
+       (77 and 779.5 ps before); ``signoff-top-8`` on ``top-eco-17``: 14,
+       worst 547.3 ps, with the causes of rows 57 and 58; open
    * - 56
      - A split that moves a port onto a new net leaves the port's name on
        the driving gate's net; the netlist writer then drives the port from
@@ -683,5 +684,29 @@ Findings of the sixth pass
        and 107 registers that the RTL comparison cannot match.
      - serious
      - The touch-up ECO swaps the two nets' names after each port split.
-     - ``signoff-top-7`` on ``top-eco-14`` found it; the fix is in the
-       stage, whose run ``top-eco-16`` was stopped unrouted; open
+     - ``signoff-top-7`` on ``top-eco-14`` found it; ``signoff-top-8`` on
+       ``top-eco-17``: structure, equivalence and the RTL comparison pass;
+       closed
+   * - 57
+     - Slice 0 is mirrored, so its pins lie on its upper edge, but the
+       touch-up's guides reached every slice pin from the row under its
+       slice: five nets to slice 0 got M5 guides straight through slice 0
+       and an M7 column over it, which no route can follow. ``top-eco-16``
+       stood at 6,341 violations after three passes.
+     - serious
+     - A slice pin is reached from the row just outside the edge that holds
+       it; a net to a pin of slice 2 or 3 takes its M7 column at that pin
+       and jogs in its lower pin's row.
+     - ``top-eco-17``: 0 violations after seven passes, pass for pass with
+       ``top-eco-14``; closed
+   * - 58
+     - The touch-up's repair splits nets of its own, which only got
+       FastRoute's guides (``net30730`` round slice 1 on M2 and M3, 547.3 ps
+       at its load); and the touch-up routes every net again, which raised
+       the capacitance of unchanged legs across slice 1 by up to 56%, so
+       that pins 3 to 128 ps under the limit in ``eco2`` went over it.
+     - serious
+     - Every new net of the session that crosses the leg's slices gets the
+       M7 guides, and the slow nets are read with the limit lowered by the
+       repair's 5% margin.
+     - ``top-eco-18``; open

@@ -108,29 +108,28 @@ slice, each  command bus, return beats, L2 fill, control               550 ps ma
 ============ ========================================================== ==========
 
 ``make check-port-budgets`` times each slice's pins in its placed context of
-the routed top (``slice-eco-7`` in ``top-eco-11``, flat, extracted, run
-own-checks-7) and takes the part of each hop outside the slice against the
+the routed top (``slice-eco-7`` in ``top-eco-17``, flat, extracted, run
+own-checks-8) and takes the part of each hop outside the slice against the
 550 ps late and 0 ps early budgets. It fails, in func:
 
 ======== =================================== ===================================
 slice    late, worst of SS and FF            early, worst of SS and FF
 ======== =================================== ===================================
-0        ``rdr_valid``, 341.3 ps (SS)        ``cmd_data[103]``, -37.7 ps (FF)
-1        ``cmd_data[75]``, 387.1 ps (SS)     ``ret_req_valid``, -61.4 ps (FF)
-2        ``cmd_data[83]``, 483.9 ps (SS)     ``ret_req_port[1]``, -25.9 ps (FF)
-3        ``ret_valid``, 742.3 ps (SS)        ``scan_in[1]``, +43.2 ps (FF)
+0        ``rdr_valid``, 346.3 ps (SS)        ``cmd_data[103]``, -39.7 ps (FF)
+1        ``cmd_data[75]``, 385.7 ps (SS)     ``ret_req_valid``, -59.0 ps (FF)
+2        ``cmd_data[83]``, 499.8 ps (SS)     ``ret_req_port[1]``, -24.4 ps (FF)
+3        ``miss_valid``, 670.4 ps (SS)       ``scan_in[0]``, +43.6 ps (FF)
 ======== =================================== ===================================
 
-Flat timing of both levels passes on the same netlists (setup +2.0 ps, hold
-+2.2 ps, runs/flat_timing_seventh.rst), so these are misses of the split of
-each hop, not of timing. Slice 3's ``ret_valid`` (9 pins late) runs through
-the top's repeater chain to the return crossbar; the early misses of slices
-0 and 1 (51 and 144 pins at SS) are at the top's hold buffers by the slice
-pins, and slice 0's clock pin arrives about 80 ps after slice 1's at SS in
-the routed top. In shift, ``test_mode`` reaches slices 1 and 0 up to
-266.6 ps and 240.1 ps early, and slice 3's ``ret_valid`` leaves it 742.3 ps
-late; the miss address of the sixth pass (992.9 ps) now leaves slice 2 with
-18.5 ps to spare. The split of the hop was not changed.
+Flat timing of both levels passes on the same netlists (setup +17.0 ps,
+hold +3.0 ps, own-checks-8), so these are misses of the split of each hop,
+not of timing. Slice 3's ``miss_valid`` (5 pins late in func, 37 in shift)
+runs through the top's repeater chain to the L2 port; the early misses of
+slices 0 and 1 (63 and 142 pins at SS) are at the top's hold buffers by the
+slice pins, and slice 0's clock pin arrived about 80 ps after slice 1's at
+SS in the routed top of ``top-eco-11``. In shift the same pins miss by the
+same figures; ``test_mode`` is held at 1 there, as at 0 in func, and is
+not judged. The split of the hop was not changed.
 
 Latency
 -------
@@ -139,8 +138,8 @@ Latency
 hit port, index slice and vertex slice on the routed netlists and counts core
 cycles from the accepting edge to the first beat. All 64 combinations take 24
 cycles, so each of the 16 port and slice pairs measures 24 cycles, within the
-bound of 24 (routed slice ``slice-eco-7`` in the routed top ``top-eco-11``,
-run own-checks-7).
+bound of 24 (routed slice ``slice-eco-7`` in the routed top ``top-eco-17``,
+run own-checks-8).
 
 ==== ============ ======== ======== ======== ========
 port index slice  vertex 0 vertex 1 vertex 2 vertex 3
@@ -159,7 +158,7 @@ each 256x128 macro and 0.8 mW for each 64x28 macro. The static drop limit of
 in the top, which is fed from bump areas on M9 about 40 um apart for each rail
 (61 for VDD and 76 for VSS on this outline). The slice drops 0.38% at most,
 at the east tag macro (``signoff-slice-12``), and the top 1.42% (VDD)
-and 1.60% (VSS) (``signoff-top-6``).
+and 1.60% (VSS) (``signoff-top-8``).
 
 Cell counts
 -----------
@@ -172,9 +171,10 @@ level         estimate     this pass      reason
                            without        chains; the routed count leaves out
                            buffers        buffers and ties, as sign-off counts
 ``pdi_top``   16,000       19,223 synth,  the crossbars of an 832-bit return bus,
-                           41,222 placed  about 9,000 hold buffers after the tree,
-                                          3,489 cells of the first ECO and 956 of
-                                          the last (``signoff-top-6``)
+                           41,344 placed  about 9,000 hold buffers after the tree,
+                                          3,489 cells of the first ECO, 956 of
+                                          the second and 122 of the touch-up
+                                          (``signoff-top-8``)
 ============= ============ ============== ========================================
 
 Open items
@@ -184,20 +184,13 @@ Each item stands in signoff/pending with its figure and run.
 
 - The slice is signed off (``signoff-slice-12``, on its ECO's database
   ``slice-eco-7``). Its hold slack is +3.0 ps at FF.
-- Top (``signoff-top-6``, on ``top-eco-11``): setup (+2.0 ps), hold
-  (+2.2 ps), capacitance, port register skew and drop pass. 77 pins are over
-  the slew limit on nets that cross a slice, which the routers take round
-  the crowded rows of pins and repeaters under the slices; the ten
-  ``scan_out`` ports are driven by their ``test_mode`` gates with no buffer
-  between; and one register that the last ECO moved for skew sees 63.0 ps
-  of clock pin slew at typical (runs/seventh_pass.rst).
-- A touch-up ECO of the top (variant ``eco3``) buffers the nets still over
-  the slew limit and routes them across the slices on guides of its own,
-  buffers the ``scan_out`` ports, and gives the far clock sink a buffer of
-  its own. Its first complete run left 13 slew pins (worst 422.2 ps) and
-  passed the port buffers and the clock pins, but missed hold by 12.8 ps
-  (``signoff-top-7`` on ``top-eco-14``). It is not yet part of the hand-off,
-  whose views come from ``eco2`` (runs/eighth_pass.rst).
+- Top (``signoff-top-8``, on ``top-eco-17``, the touch-up ECO of variant
+  ``eco3``): setup (+17.0 ps), hold (+4.0 ps), capacitance, the port
+  buffers, the clock pins, port register skew and drop pass. 14 pins are
+  over the slew limit: one at 547.3 ps on a net that the touch-up's own
+  repair split and FastRoute took round slice 1, and 13 within 21 ps of the
+  limit on legs across slice 1 whose capacitance rose when the touch-up
+  routed every net again (runs/ninth_pass.rst).
 - The slice clock pins arrive 282.8 to 360.1 ps at SS in the routed top
   (``make -f flow/pdi_top/Makefile clock-pins`` on ``top-eco-11``), against
   about 20 ps of spread planned.
