@@ -63,6 +63,20 @@ proc read_table {path} {
   return $rows
 }
 
+# Port groups of the slice, by the name's first word
+proc group_of {pin} {
+  set word [lindex [split $pin _\[] 0]
+  switch -- $word {
+    req {return request}
+    rdr {return redirect}
+    cmd {return command}
+    miss {return miss}
+    ret - gnt {return return}
+    scan {return [expr {[string match scan_en $pin] ? "control" : "scan"}]}
+    default {return control}
+  }
+}
+
 proc mode_of {dir} {
   if {![file exists $dir/figures.txt]} {
     return ""
@@ -102,6 +116,7 @@ foreach dir $sessions {
   set hold_uncertainty [dict get $slice_clock hold]
 
   set worst {}
+  set groups {}
   set skipped {}
   set untimed {}
   foreach row $rows {
@@ -146,6 +161,10 @@ foreach dir $sessions {
       if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 0]} {
         dict set worst $key [list $margin $pin $direction $outside $budget $at]
       }
+      set key [list $slice [group_of $pin] $side]
+      if {![dict exists $groups $key] || $margin < [lindex [dict get $groups $key] 0]} {
+        dict set groups $key [list $margin $pin]
+      }
       if {$margin < 0} {
         dict incr worst [list $slice over $side]
       }
@@ -166,6 +185,18 @@ foreach dir $sessions {
       set overall_margin [expr {min($overall_margin, $margin)}]
       if {$over} {
         fail [format "%s %s %d pins over the %s budget, worst %s %.1f ps" $session $slice $over $side $pin $margin]
+      }
+    }
+    foreach group {request redirect command miss return control scan} {
+      set text {}
+      foreach side {max min} {
+        if {[dict exists $groups [list $slice $group $side]]} {
+          lassign [dict get $groups [list $slice $group $side]] margin pin
+          lappend text [format "%s margin %7.1f ps (%s)" [expr {$side eq "max" ? "late " : "early"}] $margin $pin]
+        }
+      }
+      if {[llength $text]} {
+        puts [format "port-budgets: %-11s %-8s group %-8s %s" $session $slice $group [join $text ", "]]
       }
     }
     if {[dict exists $skipped $slice]} {
