@@ -131,6 +131,30 @@ SS in the routed top of ``top-eco-11``. In shift the same pins miss by the
 same figures; ``test_mode`` is held at 1 there, as at 0 in func, and is
 not judged. The split of the hop was not changed.
 
+By port group, the worst margins against the two budgets over the four
+sessions (func and shift, SS and FF) are, late and early, in ps:
+
+========= ================ ================ ================ ================
+group     slice 0          slice 1          slice 2          slice 3
+========= ================ ================ ================ ================
+request   +341.6 / -7.5    +175.9 / -25.3   +154.6 / +0.3    -50.5 / +78.5
+redirect  +203.7 / -9.2    +168.5 / -38.1   +112.5 / +13.7   -2.9 / +93.4
+command   +271.0 / -39.7   +164.3 / -18.0   +50.2 / +25.8    -57.4 / +62.7
+miss      +287.0 / +20.4   +221.7 / +64.5   +25.1 / +158.7   -120.4 / +251.8
+return    +213.1 / -13.9   +218.5 / -59.0   +120.9 / -24.4   -9.9 / +86.5
+control   +389.9 / -13.7   +230.9 / +83.3   +171.1 / +91.2   +69.4 / +158.2
+scan      +210.7 / -11.1   +210.4 / +12.6   +151.3 / +38.9   +110.3 / +43.6
+========= ================ ================ ================ ================
+
+Slice 3 misses the late budget on every group but control and scan, and
+slices 0 and 1 miss the early budget on most of theirs. A split that holds
+in all four contexts needs about 700 ps outside for the late side and about
+-80 ps for the early side, with the slice keeping the rest. Every slice
+output comes straight from a register and every input goes straight into
+one, so the slice's own part is short, but it has not been timed against
+such budgets. The slice must be built and signed off again on them, and the
+top after it.
+
 Latency
 -------
 

@@ -126,3 +126,31 @@ were mended in ``983ccbb``:
   gates, which func holds at 0, so they have no timed path, and the check
   failed on them (four pin sides a slice). They are now recorded as behind
   a held gate and reported apart. In shift they stay timed.
+
+own-checks-8 (on signoff-slice-12 and signoff-top-8)
+----------------------------------------------------
+
+``make own-checks PHYS_JOBS=2`` on the sign-off views of ``slice-eco-7`` and
+``top-eco-17``:
+
+=================== ======================================================
+check               result
+=================== ======================================================
+scan                pass, 12 chains
+reset-x             pass
+latency             pass, 24 cycles for all 64 combinations
+flat timing         pass, setup +17.0 ps, hold +3.0 ps; 3,489 of 65,607
+                    setup endpoints cross a slice boundary, none failing
+port budgets        fail, worst -120.4 ps (slice 3's ``miss_valid`` late);
+                    early at FF: slice 1 -59.0 ps, slice 0 -39.7 ps,
+                    slice 2 -24.4 ps
+SLVT                pass, slice 1.5%, top 0.4%
+utilization         pass, 53.38% placed, 58.63% routed
+channels            pass, 11.88 um
+=================== ======================================================
+
+With ``test_mode`` judged as the constant it is in shift, the shift
+sessions give the same worst figures as func. In own-checks-7, on ``eco2``,
+slice 3's worst late pin was ``ret_valid`` at 742.3 ps outside the slice;
+the touch-up's buffers took that leg to 559.9 ps, and ``miss_valid``, at
+670.4 ps, is now the worst.
