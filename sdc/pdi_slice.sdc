@@ -43,10 +43,14 @@ set_load 10 $outputs
 
 # Port budgets
 # Every input is launched by a register at the bend and every output is
-# captured by one; the bend keeps 550 ps of each hop for its register and
-# the wire through the channels.
+# captured by one; the bend keeps 700 ps of each hop for its register and
+# the wire through the channels, and the slice 300 ps for its port register,
+# which sits next to the pin. The hop to slice 3 is about 300 um with cells
+# only in the channels: its miss_valid took 670.4 ps outside the slice in
+# the routed top (own-checks-8), against the 550 ps of the first split.
+# Early, the bend keeps 0 ps: the top's hold repair meets it at the pins.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 550 $inputs
+set_input_delay {*}$outside -max 700 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 550 $outputs
+set_output_delay {*}$outside -max 700 $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -39,7 +39,7 @@ set_load 10 $outputs
 # The chains run register to register through the bend as in func, with the
 # same share of a hop.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 550 $inputs
+set_input_delay {*}$outside -max 700 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 550 $outputs
+set_output_delay {*}$outside -max 700 $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -69,9 +69,9 @@ set_output_delay {*}$core_outside -max 550 $l2_outputs
 set_output_delay {*}$core_outside -min 0 $l2_outputs
 
 # Scan chains 0 to 7
-# These ports are wired straight to the slices' scan pins, which keep only
-# 550 ps of each cycle for everything outside the slice. The channel wire
-# from the port to slice 3 takes up to 350 ps of that, so the chip gets 200.
+# These ports are wired straight to the slices' scan pins, which keep 700 ps
+# of each cycle for everything outside the slice. The channel wire from the
+# port to slice 3 takes up to 350 ps of that, and the chip gets 200.
 set slice_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set slice_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 200 $slice_scan_in

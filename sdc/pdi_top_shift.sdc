@@ -74,7 +74,7 @@ set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Chains 0 to 7 are wired straight to the slices' scan pins, which keep
-# 550 ps for everything outside the slice in shift too; the channel wire
+# 700 ps for everything outside the slice in shift too; the channel wire
 # takes up to 350 ps of that.
 set slice_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set slice_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

@@ -34,12 +34,13 @@ stage = "layout"
 reason = "scan flops, chains and the clock gates' test enable are added by the flow after synthesis"
 
 # Port budgets of the slice in all four contexts: every input comes from a
-# register at the bend and every output goes into one, so each side of a hop
-# gets 550 ps of the 1000 ps period.
+# register at the bend and every output goes into one. The bend keeps 700 ps
+# of the 1000 ps hop for its register and the wire through the channels, and
+# the slice 300 ps for its port register beside the pin.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -42,8 +42,8 @@ reason = "scan flops, chains and the clock gates' test enable are added by the f
 
 # Drivers and loads of every port, and the budgets of the ports that the
 # specification gives none. Chains 0 to 7 run straight into the slices, whose
-# scan pins keep 550 ps outside in both modes, so the chip gets 200 ps of
-# them. The top's own chains get 550 ps in function, and every other port in
+# scan pins keep 700 ps outside in both modes; the channel wire to slice 3
+# takes up to 350 ps of them and the chip gets 200 ps. The top's own chains get 550 ps in function, and every other port in
 # shift 2 ns of the 10 ns period.
 [[timing.port]]
 name = "scan_in*"
