@@ -160,6 +160,10 @@ export TOUCHUP_CLOCK_BUFFER = BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG)
 export TOUCHUP_CLOCK_SLEW = 72
 export TOUCHUP_CLOCK_REACH = 50
 export TOUCHUP_SLEW_MARGIN = 5
+# Violators read at the limit, and guides for the touch-up buffers' nets
+# only, as in top-eco-17; top-eco-18 ran with 5 and 1.
+export TOUCHUP_READ_MARGIN = 0
+export TOUCHUP_GUIDE_NEW = 0
 export TOUCHUP_SETUP_MARGIN = 10
 export TOUCHUP_HOLD_MARGIN = 10
 export TOUCHUP_FAR_HOLD = 25

@@ -23,9 +23,30 @@ eco_report "before the edits"
 # pins. They are found from the violating pins, so that a load's net and a
 # driver's net are taken alike. Clock nets, and nets with a port, are left
 # to the repair and to the port buffers.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set violators [sta::redirect_string_end]
+# The detailed route of every net raised the slew of nets that were near
+# the limit (u_ret_xbar/beat_data[54]: 316.3 ps in eco2, 326.0 ps in
+# top-eco-17), so with TOUCHUP_READ_MARGIN (percent) the limit is lowered
+# while the violators are read; at 0 they are read at the limit itself.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  return [sta::redirect_string_end]
+}
+set limits {}
+foreach line [split [eco_slew_violators] \n] {
+  if {[regexp {^\S+\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - limit]} {
+    lappend limits $limit
+  }
+}
+set violators ""
+if {$::env(TOUCHUP_READ_MARGIN) == 0} {
+  set violators [eco_slew_violators]
+} elseif {[llength $limits]} {
+  set limit [tcl::mathfunc::max {*}$limits]
+  set_max_transition [expr {$limit * (100 - $::env(TOUCHUP_READ_MARGIN)) / 100.0}] [current_design]
+  set violators [eco_slew_violators]
+  set_max_transition $limit [current_design]
+}
 set slow_nets [dict create]
 foreach line [split $violators \n] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - name]} {
@@ -104,6 +125,10 @@ foreach inst [$block getInsts] {
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
 }
 
 # Routing layers and capacity, as in the variant eco2
@@ -261,10 +286,14 @@ global_route -end_incremental {*}$grt_flags
 # FastRoute took 17 of the 63 new nets 1.3 to 1.7 times their span in
 # top-eco-12, round a slice's edge or on M2 to M5 in the strips beside the
 # slices, where every layer is open; the detailed router follows its guides.
-# A new net whose pins lie below and above one or more slices of the leg
-# therefore gets guides of its own: a via stack at each pin, or M5 from the
-# row under the slice to a slice's pin, M6 along the pin's row to one
-# column, and M7 straight over the slices in that column.
+# The repair's own new nets go the same way: in top-eco-17 the guides of a
+# net that the repair split took it round slice 1 on 158 um of M3 and 90 um
+# of M2, 547.3 ps at its load. A new net of the touch-up buffers (with
+# TOUCHUP_GUIDE_NEW at 1, every new signal net of the stage) whose pins lie
+# below and above one or more slices of the leg therefore gets guides of its
+# own: a via stack at each pin, or M5 from the row under the slice to a
+# slice's pin, M6 along the pin's row to one column, and M7 straight over
+# the slices in that column.
 # The column lies at the x of a slice's pin above the slices, else at the x
 # of the pin below that is nearest to them, two gcells inside the slices'
 # width and clear of the M7 straps. A jog on M6 in the row under a slice's
@@ -306,7 +335,11 @@ proc eco_guide {net layer via column_from column_to row_from row_to {term 0}} {
 }
 set guided 0
 foreach net [$block getNets] {
-  if {![string match touchup_slew_*_net [$net getName]]} {
+  if {$::env(TOUCHUP_GUIDE_NEW)} {
+    if {[dict exists $nets_before [$net getName]] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+  } elseif {![string match touchup_slew_*_net [$net getName]]} {
     continue
   }
   set pins {}
