@@ -285,6 +285,91 @@ foreach name [dict keys $changed] {
   }
 }
 
+# Slice clock pins on the extracted parasitics
+# The distribution is matched on a placement estimate, which read slice 0's
+# branch (one long segment along the spine, then the delay buffers) early:
+# routed alone, the branches came out 33.1 ps apart with slice 0 the latest,
+# against 9.5 ps in the estimate (trial top on the slice's clock tree), and
+# in the routed top of top-eco-11 slice 0 arrived 77.3 ps after slice 1.
+# Each branch therefore gets or loses delay buffers in front of its leaf, a
+# whole buffer's delay at a time, until its pin is nearest the mean of the
+# four pins, which the register tree was balanced to.
+set slice_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set slice_ndr [$block findNonDefaultRule clock_wide]
+set slice_arrival [dict create]
+set slice_delays [dict create]
+set stages {}
+foreach index {0 1 2 3} {
+  set leaf [$block findInst clk_slice_leaf$index]
+  if {$leaf eq "NULL"} {
+    utl::error FLW 1020 "ECO slice clocks: no clk_slice_leaf$index."
+  }
+  dict set slice_arrival $index [get_property [get_pins u_slice$index/core_clk] arrival_max_rise]
+  # The chain of delay buffers in front of the leaf, nearest the leaf first
+  set chain {}
+  set input [[$leaf findITerm A] getNet]
+  while {1} {
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_slice_delay${index}_* [[$driver getInst] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    lappend chain $buffer
+    set next [[$buffer findITerm A] getNet]
+    lappend stages [expr {[get_property [eco_pin [$buffer findITerm Y]] arrival_max_rise]
+                          - [get_property [eco_pin [$buffer findITerm A]] arrival_max_rise]}]
+    set input $next
+  }
+  dict set slice_delays $index $chain
+}
+set stage [expr {[llength $stages] ? [lindex [lsort -real $stages] [expr {[llength $stages] / 2}]] : 20.0}]
+set slice_mean [expr {[tcl::mathop::+ {*}[dict values $slice_arrival]] / 4.0}]
+utl::info FLW 1021 [format "ECO slice clocks: pins %s ps, mean %.1f ps, %.1f ps a delay buffer" \
+  [join [lmap {index value} $slice_arrival {format %d=%.1f $index $value}] {, }] $slice_mean $stage]
+foreach index {0 1 2 3} {
+  set chain [dict get $slice_delays $index]
+  set steps [expr {round(($slice_mean - [dict get $slice_arrival $index]) / $stage)}]
+  set steps [expr {max($steps, -[llength $chain])}]
+  set leaf [$block findInst clk_slice_leaf$index]
+  set leaf_a [$leaf findITerm A]
+  if {$steps < 0} {
+    # The buffers nearest the leaf go, with their output nets.
+    foreach buffer [lrange $chain 0 [expr {-$steps - 1}]] {
+      set output [[$buffer findITerm Y] getNet]
+      set input [[$buffer findITerm A] getNet]
+      dict unset changed [$output getName]
+      $leaf_a disconnect
+      $leaf_a connect $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      dict set changed [$input getName] 1
+    }
+  } elseif {$steps > 0} {
+    lassign [$leaf getLocation] x y
+    for {set step 1} {$step <= $steps} {incr step} {
+      set input [$leaf_a getNet]
+      set name clk_slice_delay${index}_eco$step
+      set buffer [odb::dbInst_create $block $slice_delay_master $name]
+      $buffer setLocation [expr {$x + $step * $dbu}] $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      if {$slice_ndr ne "NULL"} {
+        $output setNonDefaultRule $slice_ndr
+      }
+      [$buffer findITerm A] connect $input
+      $leaf_a disconnect
+      $leaf_a connect $output
+      [$buffer findITerm Y] connect $output
+      lappend new_cells $buffer
+      dict set changed [$input getName] 1
+      dict set changed [$output getName] 1
+    }
+  }
+  utl::info FLW 1022 [format "ECO slice clocks: slice %d at %.1f ps, %d delay buffers, %+d" \
+    $index [dict get $slice_arrival $index] [llength $chain] $steps]
+}
+
 # Waypoints in the spine for the nets that climb round slice 0
 set slice0 [[$block findInst u_slice0] getBBox]
 set waypoint_y [expr {[$slice0 yMax] + 25 * $dbu}]
@@ -348,6 +433,12 @@ if {[llength $new_cells]} {
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
+  }
+  # New delay buffers of the slice clocks are fixed like the distribution.
+  foreach inst $new_cells {
+    if {[string match clk_slice_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
   }
   check_placement -verbose
 }
