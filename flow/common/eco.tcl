@@ -156,8 +156,12 @@ set_propagated_clock [all_clocks]
 # The slice's last setup miss came from the clock leaf step after the
 # tree's repair (signoff-slice-7), so only the routed database shows it.
 repair_timing -setup -setup_margin 0
+# Hold is repaired with a margin (ECO_HOLD_MARGIN, ps; 0 if unset), since the
+# changed nets are routed again after it: in slice-eco-8 the worst hold read
+# +3.26 ps after the repair and -0.01 ps at FF on the routed slice, at a
+# scan hop (u_bank/valid[58] SI).
 if {![env_var_exists_and_non_empty ECO_SKIP_HOLD]} {
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 0}]
 }
 report_worst_slack -max
 report_worst_slack -min

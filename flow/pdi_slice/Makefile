@@ -93,8 +93,9 @@ finish: route
 # ECO on the routed slice: repair with extracted parasitics, incremental
 # route, then the flow's final report and GDS in the variant eco
 ECO_RESULTS := $(WORK)/results/asap7/pdi_slice/eco
-# Repair aims 10% under the slew limit, so that the rerouted nets stay inside it.
-ECO_SETTINGS = ECO_SLEW_MARGIN=10
+# Repair aims 10% under the slew limit, so that the rerouted nets stay inside
+# it, and 5 ps over the hold limit, for the same reason.
+ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=5
 eco: finish
 	@$(STAGE) eco $(ECO_RESULTS)/6_final.gds \
 	  $(STAMPS)/finish $(COMMON)/eco.tcl $(SLICE)/eco_sram_clocks.tcl \
