@@ -606,9 +606,14 @@ Findings of the sixth pass
      - serious
      - Open. The route before the ECO spread them by 104.3 ps
        (``top-route-8``), so the routed clock wires of the distribution, not
-       the ECO, cause it.
+       the ECO, cause it. Routed alone, the distribution's branches come out
+       33.1 ps apart against 9.5 ps in the estimate, slice 0's long branch
+       the latest (``top-clock-probe-1``); the first ECO now adds or removes
+       delay buffers in front of each leaf on the extracted parasitics
+       (commit ``8821f95``).
      - ``make -f flow/pdi_top/Makefile clock-pins`` on ``top-eco-9``;
-       own-checks-6
+       own-checks-6; the first ECO of a top routed on the new slice, not yet
+       run
    * - 52
      - CUGR takes a few dozen nets that cross a slice round the leg, up M7
        at the die's west edge and back along a channel (33 nets of two or
@@ -708,5 +713,29 @@ Findings of the sixth pass
      - serious
      - Every new net of the session that crosses the leg's slices gets the
        M7 guides, and the slow nets are read with the limit lowered by the
-       repair's 5% margin.
-     - ``top-eco-18``; open
+       repair's 5% margin (switches of the touch-up stage, commit
+       ``53fe54b``).
+     - ``top-eco-18``: 8 slew pins in the flow's report, worst 341.8 ps; no
+       sign-off, since its build was lost; open
+   * - 59
+     - The split of each hop gave the bend 550 ps and the slice 450 ps. The
+       hop from the bend to slice 3 is about 300 um with cells only in the
+       channels, and in the routed top slice 3's ``miss_valid`` took 670.4 ps
+       outside the slice (``make check-port-budgets``, own-checks-8), while
+       every slice port has its register beside its pin.
+     - serious
+     - The bend keeps 700 ps of each hop and the slice 300 ps, in the slice's
+       constraints of both modes and its sign-off configuration (commit
+       ``f0d9f63``). The early side stays at 0 ps.
+     - Slice rebuilt on it (``slice-route-9``, ``slice-eco-8``): setup
+       +3.1 ps in ``signoff-slice-13``; the port budgets on a top rebuilt on
+       that slice, not yet run; open
+   * - 60
+     - The slice ECO repairs hold at 0 ps of margin and then routes the
+       changed nets again: in ``slice-eco-8`` a scan hop into
+       ``u_bank/valid[58]`` went from inside the limit to -0.011 ps at FF.
+     - minor
+     - The ECO's hold repair keeps 5 ps of margin (commit ``9c8e2c9``); 1
+       endpoint lies under 5 ps and 4 under 10 ps at FF.
+     - ``signoff-slice-13`` found it; the ECO with the margin, not yet run;
+       open

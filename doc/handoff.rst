@@ -92,10 +92,15 @@ Port budgets
 
 The budgets outside the top are the specification's. Inside, every hop between
 the bend and a slice is one cycle, split at the slice's pins: the slice keeps
-450 ps of each hop for its own input or output register and the bend 550 ps
-for its register, the wire over the slices below and the channel repeaters.
-Both are set in the slice's SDC against the mean clock arrival of its port
-registers.
+300 ps of each hop for its own input or output register, which sits beside
+the pin, and the bend 700 ps for its register, the wire over the slices below
+and the channel repeaters. Early, the bend keeps 0 ps: the slice's inputs
+may change at its mean clock arrival, and its outputs hold until then. Both
+are set in the slice's SDC against the mean clock arrival of its port
+registers (commit ``f0d9f63``). The first split gave the slice 450 ps and the
+bend 550 ps; the hop to slice 3 is about 300 um with cells only in the
+channels, and slice 3's ``miss_valid`` took 670.4 ps outside the slice in
+the routed top (own-checks-8).
 
 ============ ========================================================== ==========
 group        ports                                                      outside
@@ -104,13 +109,14 @@ hit          ``hitp_valid``, ``hitp_data``, ``hitp_ready``              350 ps
 vertex       ``vtxp_valid``, ``vtxp_beat``, ``vtxp_data``               450 ps
 L2           ``l2_req_*``, ``l2_rsp_*``                                 550 ps
 AHB-Lite     ``ahb_*``, on ``fab_clk``                                  1.1 ns
-slice, each  command bus, return beats, L2 fill, control               550 ps max, 0 ps min
+slice, each  command bus, return beats, L2 fill, control               700 ps max, 0 ps min
 ============ ========================================================== ==========
 
 ``make check-port-budgets`` times each slice's pins in its placed context of
 the routed top (``slice-eco-7`` in ``top-eco-17``, flat, extracted, run
 own-checks-8) and takes the part of each hop outside the slice against the
-550 ps late and 0 ps early budgets. It fails, in func:
+slice's budgets, which were then the first split's 550 ps late and 0 ps
+early. It failed, in func:
 
 ======== =================================== ===================================
 slice    late, worst of SS and FF            early, worst of SS and FF
@@ -129,7 +135,7 @@ slices 0 and 1 (63 and 142 pins at SS) are at the top's hold buffers by the
 slice pins, and slice 0's clock pin arrived about 80 ps after slice 1's at
 SS in the routed top of ``top-eco-11``. In shift the same pins miss by the
 same figures; ``test_mode`` is held at 1 there, as at 0 in func, and is
-not judged. The split of the hop was not changed.
+not judged.
 
 By port group, the worst margins against the two budgets over the four
 sessions (func and shift, SS and FF) are, late and early, in ps:
@@ -146,14 +152,19 @@ control   +389.9 / -13.7   +230.9 / +83.3   +171.1 / +91.2   +69.4 / +158.2
 scan      +210.7 / -11.1   +210.4 / +12.6   +151.3 / +38.9   +110.3 / +43.6
 ========= ================ ================ ================ ================
 
-Slice 3 misses the late budget on every group but control and scan, and
-slices 0 and 1 miss the early budget on most of theirs. A split that holds
-in all four contexts needs about 700 ps outside for the late side and about
--80 ps for the early side, with the slice keeping the rest. Every slice
-output comes straight from a register and every input goes straight into
-one, so the slice's own part is short, but it has not been timed against
-such budgets. The slice must be built and signed off again on them, and the
-top after it.
+Slice 3 missed the late budget on every group but control and scan, and
+slices 0 and 1 missed the early budget on most of theirs. The late side is
+distance: the new split gives the bend 150 ps more, so the same outside
+figures would leave slice 3's ``miss_valid`` 29.6 ps inside it (worked out
+from own-checks-8, not measured on the new slice). The early side is the
+top's clock: slice 0's clock pin arrived about 75 ps after slice 1's, so the
+data that the top launches reaches slice 0 early against slice 0's clock,
+and slice 1's outputs reach the bend's registers early against theirs. The
+early budget is therefore kept at 0 ps, to be met by matching the slice
+clock pins and by the top's hold repair, and not moved into the slice as
+hold buffers on every port of all four slices. The slice is rebuilt and
+signed off on the new split (runs/tenth_pass.rst); the top has not yet been
+rebuilt on it, so no context has been measured against it.
 
 Latency
 -------

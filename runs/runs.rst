@@ -152,6 +152,11 @@ top-eco-15          pdi_top     ECO, stopped   --        --         --       -- 
 top-eco-16          pdi_top     ECO, stopped   --        --         --       --      6,341 --         eighth_pass.rst
 top-eco-17          pdi_top     ECO, routed    +17.0     0.0        -4.8     --      0     --         ninth_pass.rst
 signoff-top-8       pdi_top     sign-off       +17.0     0.0        +4.0     --      --    5,604      ninth_pass.rst
+top-eco-18          pdi_top     ECO, routed    +17.4     --         -5.5     --      0     --         tenth_pass.rst
+top-clock-probe-1   pdi_top     probe          --        --         --       --      --    --         tenth_pass.rst
+slice-route-9       pdi_slice   routed         +3.1      0.0        +7.3     --      0     --         tenth_pass.rst
+slice-eco-8         pdi_slice   ECO, routed    +3.1      0.0        -2.1     --      0     --         tenth_pass.rst
+signoff-slice-13    pdi_slice   sign-off       +3.1      0.0        -0.011   --      --    7,234      tenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

@@ -25,15 +25,19 @@ placement and clock cells in
 its drop map (`signoff-slice-12`) in
 [doc/images/pdi_slice_drop.png](doc/images/pdi_slice_drop.png).
 
-The design is **not signed off**. The slice is signed off: after its ECO
-stage, `signoff-slice-12` ends SIGNOFF PASS. The top, rebuilt on the signed-off
-slice (`top-route-8`) and taken through its three ECO stages (`top-eco-9`, a
-repair and a full route; `top-eco-11`, which keeps every global route it need
-not change; and the touch-up `top-eco-17`), passes setup (+17.0 ps), hold
-(+4.0 ps), DRC, LVS, routing, levels, drop and 21 further checks in `signoff-top-8`, where
-the clocks check failed only on its pending row, since removed. It stays
-open on 14 pins over the slew limit, 13 of them within 21 ps of it. Flat timing of both levels passes; the slice port budgets
-fail on the split of the period. Every open item stands in
+The design is **not signed off**. The slice was rebuilt from the committed
+files on a new split of each hop to the bend (the bend keeps 700 ps, the slice
+300 ps): its sign-off on the ECO's database, `signoff-slice-13`, passes 28
+checks and misses hold by 0.011 ps at one scan hop inside the slice; the
+slice built on the first split signed off (`signoff-slice-12`). The top's
+figures are still those of the top routed on that first slice
+(`top-route-8`) and taken through its three ECO stages (`top-eco-9`, a repair
+and a full route; `top-eco-11`, which keeps every global route it need not
+change; and the touch-up `top-eco-17`): setup (+17.0 ps), hold (+4.0 ps),
+DRC, LVS, routing, levels, drop and 21 further checks pass in
+`signoff-top-8`, and 14 pins stay over the slew limit, 13 of them within
+21 ps of it. The top has not yet been routed on the new slice, so the port
+budgets have not been measured on the new split. Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
@@ -49,29 +53,29 @@ pass has no newer figure, the first full pass's (`signoff-top-1`,
 | latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs | `make check-latency` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-12` |
 | top outline | <= 190,000 um2, outer edges 1.8 to 2.2 | 615.60 x 298.94 um, 184,030 um2 bounding box, 2.06 to 1 | `signoff-top-8` (floorplan of `top-route-8`) |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff-slice-12` |
-| slice setup, SS, extracted, both modes | >= 0 | +20.6 ps | `signoff-slice-12` |
-| slice hold, FF, extracted, both modes | >= 0 | +3.0 ps (+7.9 ps before the ECO, `signoff-slice-9`) | `signoff-slice-12` |
-| slice clock pin slew, typical | <= 60 ps | 51.3 ps (76.5 ps in `signoff-slice-9`) | `signoff-slice-12` |
-| slice slew, all corners | <= 320 ps | 276.3 ps (379.2 ps on 52 pins in `signoff-slice-9`) | `signoff-slice-12` |
-| slice port register skew, SS | <= 50 ps | 24.4 ps | `signoff-slice-12` |
-| static drop, slice | <= 0.5% | 0.38% (0.57% with one M6 pair over the tag macros, `signoff-slice-8`) | `signoff-slice-12` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, hold misses by 0.011 ps at one scan hop (SIGNOFF PASS on the first split, `signoff-slice-12`) | `signoff-slice-13` |
+| slice setup, SS, extracted, both modes | >= 0 | +3.1 ps, with 300 ps of each hop (+20.6 ps with 450 ps, `signoff-slice-12`) | `signoff-slice-13` |
+| slice hold, FF, extracted, both modes | >= 0 | -0.011 ps at 1 of 13,082 endpoints (+3.0 ps in `signoff-slice-12`) | `signoff-slice-13` |
+| slice clock pin slew, typical | <= 60 ps | 46.6 ps (51.3 ps in `signoff-slice-12`) | `signoff-slice-13` |
+| slice slew, all corners | <= 320 ps | 272.2 ps (276.3 ps in `signoff-slice-12`) | `signoff-slice-13` |
+| slice port register skew, SS | <= 50 ps | 41.1 ps (24.4 ps in `signoff-slice-12`) | `signoff-slice-13` |
+| static drop, slice | <= 0.5% | 0.33% (VDD), 0.38% (VSS) | `signoff-slice-13` |
 | top setup, SS, extracted | >= 0 | +17.0 ps (+2.0 ps before the touch-up ECO, `signoff-top-6`; -182.4 ps on 6 endpoints after the first ECO, `signoff-top-5`) | `signoff-top-8` |
 | top hold, FF, extracted | >= 0 | +4.0 ps (+2.2 ps in `signoff-top-6`, -41.7 ps on 231 endpoints in `signoff-top-5`) | `signoff-top-8` |
 | top slew, all corners | <= 320 ps | 14 pins over at SS (3 at TT and FF), worst 547.3 ps, the other 13 within 21 ps (77 in `signoff-top-6`, 451 in `signoff-top-4`) | `signoff-top-8` |
 | top clock pin slew, typical | <= 60 ps | 59.2 ps (63.0 ps on one register in `signoff-top-6`) | `signoff-top-8` |
 | top port register skew, SS | <= 50 ps | 40.2 ps (34.5 ps in `signoff-top-6`) | `signoff-top-8` |
-| slice clock pins, matched at the top | within about 20 ps at SS | 282.8 to 360.1 ps, extracted: slice 0 77.3 ps after slice 1 (282.5 to 291.8 ps in the placement estimate of `top-route-6`) | `make -f flow/pdi_top/Makefile clock-pins` on `top-eco-11` |
+| slice clock pins, matched at the top | within about 20 ps at SS | 283.6 to 358.8 ps, extracted: slice 0 75.2 ps after slice 1 (282.8 to 360.1 ps on `top-eco-11`); the first ECO now matches them on the extracted parasitics, not yet run on a routed top | `make -f flow/pdi_top/Makefile clock-pins` on `top-eco-18` |
 | flat timing, both levels | >= 0 | setup +17.0 ps, hold +3.0 ps; 3,489 of 65,607 setup endpoints cross a slice boundary, none failing | `make check-flat-timing` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
-| slice port budgets, four contexts | 550 ps late, 0 ps early, outside the slice | slice 3's `miss_valid` at 670.4 ps late, slice 1's `ret_req_valid` at -59.0 ps early at FF | `make check-port-budgets` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
+| slice port budgets, four contexts | 700 ps late, 0 ps early, outside the slice (550 ps late until `f0d9f63`) | not measured on the new split; against the first: slice 3's `miss_valid` at 670.4 ps late, slice 1's `ret_req_valid` at -59.0 ps early at FF | `make check-port-budgets` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | static drop, top | <= 2.5% | 1.42% (VDD), 1.60% (VSS); 4.00% in the first full pass | `signoff-top-8` |
 | SLVT share | <= 32% per level | slice 1.5%, top 0.4% | `make check-slvt` on `slice-eco-7`, `top-eco-17` (own-checks-8) |
 | slice utilization | 54% | 53.38% placed, 58.63% routed | `make check-utilization` on `slice-route-8` and its ECO `slice-eco-7` |
 | channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-eco-17` (own-checks-8) |
 | scan shift through every chain | all chains | 12 chains pass | `make check-scan` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
-| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-12`, `signoff-top-8` |
-| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `signoff-top-8`, `signoff-slice-12` |
+| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-13`, `signoff-top-8` |
+| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `signoff-top-8`, `signoff-slice-13` |
 | slice cells (estimate) | about 26,000 | 43,991 synthesized, 40,562 routed without buffers and ties | `signoff-slice-12` |
 | top cells (estimate) | about 16,000 | 19,223 synthesized, 41,344 placed with the tree, hold and ECO buffers (36,608 before the ECOs, `signoff-top-4`) | `signoff-top-8` |
 
@@ -87,8 +91,11 @@ one cycle after `miss_valid` (`5bb18c0`, assertion in `b2afe82`), and the
 redirect stage registers the L2 port's fill beat and its early flag, since
 the fill crossed 450 um from the short leg's end to the bend in one cycle
 (`b03c211`). The bench, coverage and mutants were run again on each. The
-slice figures come from the flow of commit `584b60f` (`slice-route-8` and its
-ECO `slice-eco-7`), the top's from commit `2a8c361`: `top-route-8` (the
+slice figures come from the flow of commit `53fe54b` (`slice-route-9` and its
+ECO `slice-eco-8`, on the split of `f0d9f63`; commit `9c8e2c9` later gave the
+slice ECO's hold repair 5 ps of margin, not yet run), and those of the slice
+on the first split from commit `584b60f` (`slice-route-8`, `slice-eco-7`).
+The top's come from commit `2a8c361`, on `slice-eco-7`: `top-route-8` (the
 flow of `top-route-6` on the views and GDS of `slice-eco-7`, whose stages
 that commit finds unchanged), its ECOs `top-eco-9` (commit `3d17fc1`) and
 `top-eco-11` (commit `971e999`, whose procedures later moved to a file of
@@ -97,12 +104,13 @@ their own with the commands unchanged), and the touch-up ECO `top-eco-17`.
 Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
 
-- Slice (`signoff-slice-12`, runs/fifth_pass.rst): signed off. Its ECO
-  stage moves an SRAM clock pin that shared a leaf with the other SRAM of
-  its bank half (76.5 ps of clock pin slew before) and splits two nets of
-  107 and 111 loads (379 ps and 326 ps of slew before). Its hold is +3.0 ps,
-  inside the limit but under the few picoseconds by which flat timing can
-  read a block worse.
+- Slice (`signoff-slice-13`, runs/tenth_pass.rst): one hold miss of
+  0.011 ps at FF, at the scan hop into `u_bank/valid[58]`. The ECO repaired
+  hold at 0 ps of margin and then routed the changed nets again, which took
+  that hop under the limit; its repair now keeps 5 ps (`9c8e2c9`, not yet
+  run). Setup is +3.1 ps, at the port paths, which now have 270 ps after
+  the uncertainty. On the first split the slice signed off
+  (`signoff-slice-12`, runs/fifth_pass.rst).
 - Top (`signoff-top-8` on `top-eco-17`, runs/seventh_pass.rst,
   runs/eighth_pass.rst, runs/ninth_pass.rst): the first ECO stage repairs on
   the routed parasitics and routes the whole top again; the second buffers
@@ -116,13 +124,19 @@ cause in [runs/](runs/runs.rst):
   buffers, the clock pins and port register skew pass. Open: 14 slew pins,
   one at 547.3 ps on a net that the stage's own repair split and FastRoute
   took round slice 1, and 13 within 21 ps of the limit on legs whose
-  capacitance rose when the stage routed every net again. The slice clock
-  pins, matched within 10 ps in the placement estimate, arrived 282.8 to
-  360.1 ps at SS once routed (`top-eco-11`).
-- Flat timing of both levels passes (own-checks-8). The slice port budgets
-  fail on the split of the period: slice 3's `miss_valid` late, and return
-  and command data of slices 0 and 1 early (doc/handoff.rst). Latency on the
-  routed netlists is 24 cycles for all 64 combinations.
+  capacitance rose when the stage routed every net again. A second
+  touch-up (`top-eco-18`, with the switches of `53fe54b`) gave 8 slew pins
+  in the flow's report, but its sign-off was lost with the build. The slice
+  clock pins, matched within 10 ps in the placement estimate, arrived 283.6
+  to 358.8 ps at SS once routed (`top-eco-18`): the estimate reads slice 0's
+  long branch early (`top-clock-probe-1`), so the first ECO now matches the
+  pins on the extracted parasitics (`8821f95`), not yet run on a routed top.
+- Flat timing of both levels passes (own-checks-8, on the first split). The
+  slice port budgets failed on the first split: slice 3's `miss_valid` late,
+  and return and command data of slices 0 and 1 early, from the spread of
+  the slice clock pins (doc/handoff.rst); the new split has not been
+  measured. Latency on the routed netlists is 24 cycles for all 64
+  combinations (own-checks-8).
 - Cells are far above the estimates: the slice has about 9,000 hold buffers
   and the top about 9,000 after its tree, mostly on the scan chains and on
   the hops between the top and the slices. The lane count stays at 3
@@ -153,16 +167,16 @@ floorplan check.
 
     make signoff
 
-rebuilds both levels from RTL to GDS (about six hours of flow on eight
-threads; each level's database and views are those of its ECO stages: the
-slice's repairs on the routed slice and routes the changed nets again; the
-top's first repairs on the routed top and routes the whole top again, about
-80 minutes, and its last buffers the nets that that route took round the
-leg, repairs again and routes the whole top from the kept global routes,
-about 70 minutes; the touch-up ECO after it, `make -f
-flow/pdi_top/Makefile eco3`, is not yet part of it), runs `signoff` on each
-and then
-the project's own checks,
+rebuilds both levels from RTL to GDS (about ten hours of flow on eight
+threads, of which the slice takes about four; each level's database and
+views are those of its ECO stages: the slice's repairs on the routed slice
+and routes the changed nets again; the top's first matches the slice clock
+pins, repairs on the routed top and routes the whole top again, about 80
+minutes, its second buffers the nets that that route took round the leg,
+repairs again and routes the whole top from the kept global routes, about 70
+minutes, and the touch-up `eco3` buffers the last slow nets on guides of its
+own and routes again, about 85 minutes), runs `signoff` on each and then the
+project's own checks,
 which the sign-off command does not make: scan shift, four-state reset,
 latency on the routed netlists, flat timing, slice port budgets, SLVT share,
 utilization and channel widths. Each of those checks has a `-selftest`
