@@ -18,11 +18,11 @@ drop map (`signoff-top-6`) in
 [doc/images/pdi_top_drop.png](doc/images/pdi_top_drop.png), and
 the global-route congestion of an earlier run (`top-cts-4`) in
 [doc/images/pdi_top_congestion.png](doc/images/pdi_top_congestion.png). The
-routed slice after its ECO (`slice-eco-7`) is in
+routed slice after its ECO (`slice-eco-8`, on the new split) is in
 [doc/images/pdi_slice_routed.png](doc/images/pdi_slice_routed.png), with its
 placement and clock cells in
 [doc/images/pdi_slice_placement.png](doc/images/pdi_slice_placement.png), and
-its drop map (`signoff-slice-12`) in
+its drop map (`signoff-slice-13`) in
 [doc/images/pdi_slice_drop.png](doc/images/pdi_slice_drop.png).
 
 The design is **not signed off**. The slice was rebuilt from the committed
