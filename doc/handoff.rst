@@ -186,13 +186,13 @@ Power and drop
 --------------
 
 The slice draws 30.2 mW at the workload, about 21 mW of it in its four SRAMs
-(``signoff-slice-12``), and the whole block drew 147 mW in the first full pass
+(``signoff-slice-13``), and the whole block drew 147 mW in the first full pass
 (``signoff-top-1``). SRAM power is the specification's estimate: 4.0 mW for
 each 256x128 macro and 0.8 mW for each 64x28 macro. The static drop limit of
 3% is split as 0.5% inside a slice, which feeds from its own M6 pins, and 2.5%
 in the top, which is fed from bump areas on M9 about 40 um apart for each rail
 (61 for VDD and 76 for VSS on this outline). The slice drops 0.38% at most,
-at the east tag macro (``signoff-slice-12``), and the top 1.42% (VDD)
+at the east tag macro (``signoff-slice-13``), and the top 1.42% (VDD)
 and 1.60% (VSS) (``signoff-top-8``).
 
 Cell counts
@@ -217,8 +217,11 @@ Open items
 
 Each item stands in signoff/pending with its figure and run.
 
-- The slice is signed off (``signoff-slice-12``, on its ECO's database
-  ``slice-eco-7``). Its hold slack is +3.0 ps at FF.
+- The slice on the new split (``signoff-slice-13``, on its ECO's database
+  ``slice-eco-8``) misses hold by 0.011 ps at FF at one scan hop inside it;
+  setup is +3.1 ps. The ECO's hold repair now keeps 5 ps of margin, not yet
+  run. The slice on the first split signed off (``signoff-slice-12``, on
+  ``slice-eco-7``), and the top's figures below are on that slice.
 - Top (``signoff-top-8``, on ``top-eco-17``, the touch-up ECO of variant
   ``eco3``): setup (+17.0 ps), hold (+4.0 ps), capacitance, the port
   buffers, the clock pins, port register skew and drop pass. 14 pins are
@@ -226,8 +229,9 @@ Each item stands in signoff/pending with its figure and run.
   repair split and FastRoute took round slice 1, and 13 within 21 ps of the
   limit on legs across slice 1 whose capacitance rose when the touch-up
   routed every net again (runs/ninth_pass.rst).
-- The slice clock pins arrive 282.8 to 360.1 ps at SS in the routed top
-  (``make -f flow/pdi_top/Makefile clock-pins`` on ``top-eco-11``), against
-  about 20 ps of spread planned.
-- Flat timing passes; the slice port budgets fail on the split of the
-  period (the table above).
+- The slice clock pins arrive 283.6 to 358.8 ps at SS in the routed top
+  (``make -f flow/pdi_top/Makefile clock-pins`` on ``top-eco-18``), against
+  about 20 ps of spread planned. The first ECO now matches them on the
+  extracted parasitics, not yet run on a routed top.
+- Flat timing passes on the first split; the slice port budgets failed on
+  it (the table above) and have not been measured on the new split.

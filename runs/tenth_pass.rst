@@ -147,3 +147,20 @@ ECO has not been run: it takes about 90 minutes and the sign-off another 35.
 The setup slack fell from +20.6 ps to +3.1 ps because the port paths now
 have 270 ps instead of 420 ps: the worst path is the ``miss_addr[2]``
 output. The port register skew rose to 41.1 ps, inside its 50 ps.
+
+The top on the new slice (top-route-9, in progress)
+---------------------------------------------------
+
+``make -f flow/pdi_top/Makefile eco3 NUM_CORES=8`` at ``8821f95`` on the
+views of ``slice-eco-8``, from an empty build. Synthesis to global route took
+40 minutes. At placement the top misses setup at 7 endpoints, worst
+-330.7 ps at the ``l2_req_addr[16]`` output; hold is -14.4 ps at FF. The
+distribution's matching on the placement estimate took the slice pins from
+194.4 to 324.3 ps (slices 0 to 3) to 332.4, 327.3, 325.7 and 324.1 ps in
+seven passes, and five chain buffers brought the top's registers to
+528.4 ps against the slice pins' 286.6 ps (after the chain) and the slice's
+insertion of 239.0 ps; after legalizing, the pins read 284.6 to 294.1 ps.
+After the tree the worst setup slack is -399.1 ps, and the global route
+leaves 8,781 of overflow on 9,652 nets (6,107 in ``top-route-8``). The
+detailed route had started when this record was written; the run is not
+finished, and nothing of it is judged here.
