@@ -164,3 +164,12 @@ After the tree the worst setup slack is -399.1 ps, and the global route
 leaves 8,781 of overflow on 9,652 nets (6,107 in ``top-route-8``). The
 detailed route had started when this record was written; the run is not
 finished, and nothing of it is judged here.
+
+own-checks-9 (utilization alone)
+--------------------------------
+
+``make check-utilization`` on ``slice-route-9`` and ``slice-eco-8``::
+
+    CHECK utilization PASS placed 53.41% (at most 54.0%), final 59.18% (+5.77 points)
+
+The other project checks need the routed top and were not run.

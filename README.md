@@ -42,9 +42,9 @@ budgets have not been measured on the new split. Every open item stands in
 
 ## Targets and results
 
-Figures come from the commit that holds this README, run by run. Where this
-pass has no newer figure, the first full pass's (`signoff-top-1`,
-`top-route-1`) is kept and says so.
+Each figure names the run that made it; the State section gives the
+commit of each run's flow. The top's figures are on the slice of the first
+split (`slice-eco-7`), the slice's on the new split (`slice-eco-8`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -70,13 +70,13 @@ pass has no newer figure, the first full pass's (`signoff-top-1`,
 | slice port budgets, four contexts | 700 ps late, 0 ps early, outside the slice (550 ps late until `f0d9f63`) | not measured on the new split; against the first: slice 3's `miss_valid` at 670.4 ps late, slice 1's `ret_req_valid` at -59.0 ps early at FF | `make check-port-budgets` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | static drop, top | <= 2.5% | 1.42% (VDD), 1.60% (VSS); 4.00% in the first full pass | `signoff-top-8` |
 | SLVT share | <= 32% per level | slice 1.5%, top 0.4% | `make check-slvt` on `slice-eco-7`, `top-eco-17` (own-checks-8) |
-| slice utilization | 54% | 53.38% placed, 58.63% routed | `make check-utilization` on `slice-route-8` and its ECO `slice-eco-7` |
+| slice utilization | 54% | 53.41% placed, 59.18% routed (53.38% and 58.63% on the first split) | `make check-utilization` on `slice-route-9` and its ECO `slice-eco-8` (own-checks-9, utilization alone) |
 | channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-eco-17` (own-checks-8) |
 | scan shift through every chain | all chains | 12 chains pass | `make check-scan` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-13`, `signoff-top-8` |
 | mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `signoff-top-8`, `signoff-slice-13` |
-| slice cells (estimate) | about 26,000 | 43,991 synthesized, 40,562 routed without buffers and ties | `signoff-slice-12` |
+| slice cells (estimate) | about 26,000 | 43,991 synthesized (the same in `signoff-slice-13`), 40,562 routed without buffers and ties | `signoff-slice-12` |
 | top cells (estimate) | about 16,000 | 19,223 synthesized, 41,344 placed with the tree, hold and ECO buffers (36,608 before the ECOs, `signoff-top-4`) | `signoff-top-8` |
 
 Figures of paths through the SRAMs rest on their typical-only timing views
