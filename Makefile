@@ -11,7 +11,7 @@ TOP_FINAL = build/pdi_top/results/asap7/pdi_top/eco3
 
 .PHONY: ci model-test cases-check unit bench function mutants slice-ci \
 	early early-slice early-top floorplan-check slice top views clean \
-	signoff signoff-slice signoff-top own-checks handoff bumps
+	signoff signoff-slice signoff-top own-checks handoff bumps pictures
 
 # Checks run on every landing
 ci: model-test cases-check unit function mutants slice-ci early floorplan-check
@@ -114,6 +114,11 @@ handoff:
 	cp sdc/pdi_top.sdc sdc/pdi_top_shift.sdc signoff/pdi_top_bumps.toml $(HANDOFF)/pdi_top/
 	bash scripts/handoff_manifest.sh $(HANDOFF) > $(HANDOFF)/MANIFEST.txt
 	cat $(HANDOFF)/MANIFEST.txt
+
+# Pictures of both routed levels for the documents, in build/pictures
+pictures:
+	$(SLICE_FLOW) pictures NUM_CORES=$(JOBS)
+	$(TOP_FLOW) pictures NUM_CORES=$(JOBS)
 
 # Bump feed points of the top's drop analysis, from its floorplan
 bumps:

@@ -40,7 +40,7 @@ FINISH_SETTINGS = $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*)
 
 .PHONY: synth size floorplan global-place place cts grt route finish eco eco-run views abstract abstract-gp \
 	write-abstract report check ci \
-	ci-checks ci-selftest check-selftest clean
+	ci-checks ci-selftest check-selftest pictures clean
 
 synth:
 	@$(STAGE) synth $(RESULTS)/1_synth.odb \
@@ -166,6 +166,16 @@ ci-selftest:
 check-selftest:
 	@bash $(ROOT)/scripts/check_floorplan_selftest.sh '$(RUN)' $(RESULTS)/3_place.odb \
 	  $(WORK)/selftest
+
+# Pictures of the routed slice after its ECO, drawn off screen by
+# scripts/layout_pictures.tcl into build/pictures
+pictures: eco
+	mkdir -p $(ROOT)/build/pictures
+	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=pictures run \
+	  RUN_SCRIPT=$(ROOT)/scripts/layout_pictures.tcl RUN_LOG_NAME_STEM=pictures \
+	  PICTURE_GUI=$(ROOT)/scripts/layout_pictures_gui.tcl \
+	  PICTURE_ODB=$(WORK)/results/asap7/pdi_slice/eco/6_final.odb \
+	  PICTURE_PREFIX=$(ROOT)/build/pictures/pdi_slice
 
 clean:
 	rm -rf $(WORK)

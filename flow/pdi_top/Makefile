@@ -1,7 +1,7 @@
 # pdi_top implementation, from the project root:
 #   make -f flow/pdi_top/Makefile place
 # Targets: views synth floorplan place report congestion check check-selftest
-#          cts grt route finish eco eco2 eco3 clock-pins views-handoff clean
+#          cts grt route finish eco eco2 eco3 clock-pins views-handoff pictures clean
 # A stage runs again when the content of its inputs changes.
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -45,7 +45,7 @@ PLACE_SETTINGS = $(call settings,SLEW_MARGIN|CAP_MARGIN|PLACE_.*|POST_GLOBAL_PLA
 CTS_SETTINGS = $(call settings,SLEW_MARGIN|CAP_MARGIN|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|CTS_.*|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|TOP_SDC)
 
 .PHONY: views synth floorplan place report congestion check check-selftest cts grt route finish \
-	eco eco-run eco2 eco2-run eco3 eco3-run clock-pins views-handoff clean
+	eco eco-run eco2 eco2-run eco3 eco3-run clock-pins views-handoff pictures clean
 
 views:
 	@if [ "$(SLICE_VIEWS)" = "$(WORK)/provisional" ]; then \
@@ -198,6 +198,17 @@ views-handoff: eco3
 	    ABSTRACT_SPEF=$(ECO3_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
 	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
+
+# Pictures of the routed top after its last ECO, with its global-route
+# congestion, drawn off screen by scripts/layout_pictures.tcl into
+# build/pictures
+pictures: eco3
+	mkdir -p $(ROOT)/build/pictures
+	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=pictures run \
+	  RUN_SCRIPT=$(ROOT)/scripts/layout_pictures.tcl RUN_LOG_NAME_STEM=pictures \
+	  PICTURE_GUI=$(ROOT)/scripts/layout_pictures_gui.tcl \
+	  PICTURE_ODB=$(ECO3_RESULTS)/6_final.odb PICTURE_CONGESTION=1 \
+	  PICTURE_PREFIX=$(ROOT)/build/pictures/pdi_top
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)

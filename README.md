@@ -18,12 +18,11 @@ drop map (`signoff-top-6`) in
 [doc/images/pdi_top_drop.png](doc/images/pdi_top_drop.png), and
 the global-route congestion of an earlier run (`top-cts-4`) in
 [doc/images/pdi_top_congestion.png](doc/images/pdi_top_congestion.png). The
-routed slice after its ECO (`slice-eco-8`, on the new split) is in
+routed slice after its ECO (`slice-eco-9`, on the new split) is in
 [doc/images/pdi_slice_routed.png](doc/images/pdi_slice_routed.png), with its
 placement and clock cells in
-[doc/images/pdi_slice_placement.png](doc/images/pdi_slice_placement.png), and
-the drop map of its rebuild with one hold buffer more (`signoff-slice-14`,
-on `slice-eco-9`) in
+[doc/images/pdi_slice_placement.png](doc/images/pdi_slice_placement.png)
+(both from `make pictures`), and its drop map (`signoff-slice-14`) in
 [doc/images/pdi_slice_drop.png](doc/images/pdi_slice_drop.png).
 
 The design is **not signed off**. The slice is signed off on a new split of
@@ -189,7 +188,10 @@ utilization and channel widths. Each of those checks has a `-selftest`
 target that feeds it a bad input and passes only if the check fails.
 `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty
 at slow, typical and fast, netlist, SPEF, SDC of both modes and the bump map)
-in `build/handoff/`, with a manifest of every file.
+in `build/handoff/`, with a manifest of every file. `make pictures` draws
+both routed levels off screen into `build/pictures/` (the routed layout, the
+placement with its clock cells picked out, and the top's global-route
+congestion), at 1,800 pixels on the long side.
 
 Other targets: `make bench` (all bench runs, quickly), and the stage targets
 of `flow/pdi_slice/Makefile` and `flow/pdi_top/Makefile`.
