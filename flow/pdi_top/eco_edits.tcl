@@ -30,7 +30,10 @@
 # Timing reads the routed top's extracted parasitics. The database with the
 # edits is written for the repair session, with the list of the nets whose
 # pins changed: their extracted parasitics are stale, so the repair session
-# estimates them from their placement.
+# estimates them from their placement. Nets made here are not on the list:
+# the parasitics have none of them, and the repair session stops on a listed
+# net that they lack (FLW-0994, the first run with new slice clock delay
+# buffers on a routed top, top-route-10).
 #
 # Environment: ECO_ODB, ECO_SPEF, ECO_SDC, ECO_RESULTS, CORNERS.
 # Writes eco_edits.odb and eco_edits_nets.txt in ECO_RESULTS.
@@ -173,6 +176,7 @@ dict for {name iterms} $flops {
 }
 
 set changed [dict create]
+set created [dict create]
 set moved 0
 set missed 0
 set split 0
@@ -224,6 +228,7 @@ foreach move $moves {
       set master [[$driver getInst] getMaster]
       set buffer [odb::dbInst_create $block $master eco_clock_$split]
       set net [odb::dbNet_create $block eco_clock_${split}_net]
+      dict set created [$net getName] 1
       $net setSigType CLOCK
       [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $net
@@ -353,6 +358,7 @@ foreach index {0 1 2 3} {
       $buffer setLocation [expr {$x + $step * $dbu}] $y
       $buffer setPlacementStatus PLACED
       set output [odb::dbNet_create $block ${name}_out]
+      dict set created [$output getName] 1
       $output setSigType CLOCK
       if {$slice_ndr ne "NULL"} {
         $output setNonDefaultRule $slice_ndr
@@ -444,6 +450,10 @@ if {[llength $new_cells]} {
 }
 
 write_db $::env(ECO_RESULTS)/eco_edits.odb
+foreach name [dict keys $created] {
+  dict unset changed $name
+}
+utl::info FLW 1023 "ECO: [dict size $changed] changed nets listed, [dict size $created] new nets left off."
 set out [open $::env(ECO_RESULTS)/eco_edits_nets.txt w]
 puts $out [join [dict keys $changed] \n]
 close $out
