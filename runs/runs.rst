@@ -167,6 +167,7 @@ top-trial-3         pdi_top     global route   -543.4    -7,136     --       6,8
 top-trial-4         pdi_top     global route   -477.6    -61,227    --       8,390   --    --         eleventh_pass.rst
 top-route-10        pdi_top     global route   -191.4    -1,903     -32.2    8,725   --    --         eleventh_pass.rst
 top-trial-5         pdi_top     placed         -4.7      -19.4      -14.4    --      --    --         eleventh_pass.rst
+top-route-10        pdi_top     routed         -225.3    -5,500     -32.9    8,725   0     --         twelfth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

@@ -35,8 +35,9 @@ and a full route; `top-eco-11`, which keeps every global route it need not
 change; and the touch-up `top-eco-17`): setup (+17.0 ps), hold (+4.0 ps),
 DRC, LVS, routing, levels, drop and 21 further checks pass in
 `signoff-top-8`, and 14 pins stay over the slew limit, 13 of them within
-21 ps of it. The top on the new slice (`top-route-10`) has reached global
-route, so the port budgets have not been measured on the new split. Every open item stands in
+21 ps of it. The top on the new slice (`top-route-10`) is routed, and its
+ECO stages have not finished, so the port budgets have not been measured on
+the new split. Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
@@ -104,10 +105,14 @@ their own with the commands unchanged), and the touch-up ECO `top-eco-17`.
 Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
 
-- The top on the signed-off slice (`top-route-10`, runs/eleventh_pass.rst)
-  has reached global route, with setup at -191.4 ps and 8,725 of overflow
-  before its ECO stages (`top-route-9`: -399.1 ps); its detailed route and
-  ECOs have not been run. Its placement misses setup by 6.8 ps at 5
+- The top on the signed-off slice (`top-route-10`, runs/eleventh_pass.rst,
+  runs/twelfth_pass.rst) is routed to 0 violations, with setup at -225.3 ps
+  on 168 endpoints, hold at -32.9 ps and 551 slew pins before its ECO stages
+  (after global route -191.4 ps with 8,725 of overflow; `top-route-9`:
+  -399.1 ps). Its first ECO stopped at its own check on two nets that it
+  had made (fixed in the ECO's edit script), and runs again as
+  `top-eco-19`; the ECO stages and the sign-off of this top have not
+  finished. Its placement misses setup by 6.8 ps at 5
   endpoints of the AHB crossing into the control registers, where
   `top-route-9` missed by 330.7 ps at the L2 port: the L2 port's stale
   buffers were searched for only from the cells moved into the short leg's
