@@ -25,6 +25,17 @@ own extraction (``reports/.../base/6_finish.rpt``)::
     setup violation count 168
     hold violation count 169
 
+The congestion map of its global route (doc/images/pdi_top_congestion.png,
+drawn by scripts/layout_pictures.tcl from the routed database, whose global
+route it runs again with the same 8,725 of overflow; the long leg stands
+upright in the picture) is hot in one place: the spine over slice 0, from
+the inner corner where it joins the bend to the short leg's end, which
+carries the fill path and the L2 port's nets between the bend and the end,
+slice 0's own pins and the ECO's waypoint buffers. The inner corner is the
+hottest. The bend under slice 1 and the channels between the slices are
+moderate. The spine's width is set by the floorplan, which was not changed
+in this pass.
+
 The worst setup path is the one of global route: slice 2's ``miss_valid``
 to ``u_l2_port/miss_seen[2]``, on which ``u_l2_port/wire28650`` drives a
 routed leg of 87.1 fF that takes 460 ps of wire and arrives with 1.38 ns of

@@ -16,7 +16,8 @@ placement with the clock cells is in
 [doc/images/pdi_top_placement.png](doc/images/pdi_top_placement.png), its
 drop map (`signoff-top-6`) in
 [doc/images/pdi_top_drop.png](doc/images/pdi_top_drop.png), and
-the global-route congestion of an earlier run (`top-cts-4`) in
+the global-route congestion of the top on the signed-off slice
+(`top-route-10`, 8,725 of overflow) in
 [doc/images/pdi_top_congestion.png](doc/images/pdi_top_congestion.png). The
 routed slice after its ECO (`slice-eco-9`, on the new split) is in
 [doc/images/pdi_slice_routed.png](doc/images/pdi_slice_routed.png), with its
