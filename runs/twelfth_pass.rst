@@ -28,7 +28,7 @@ own extraction (``reports/.../base/6_finish.rpt``)::
 The congestion map of its global route (doc/images/pdi_top_congestion.png,
 drawn by scripts/layout_pictures.tcl from the routed database, whose global
 route it runs again with the same 8,725 of overflow; the long leg stands
-upright in the picture) is hot in one place: the spine over slice 0, from
+upright in the picture) is hot in one place: the spine north of slice 0, from
 the inner corner where it joins the bend to the short leg's end, which
 carries the fill path and the L2 port's nets between the bend and the end,
 slice 0's own pins and the ECO's waypoint buffers. The inner corner is the
