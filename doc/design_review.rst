@@ -753,3 +753,16 @@ Findings of the sixth pass
        and port buffers move east (commit ``b01c469``).
      - ``top-trial-3``: no cell of an L2 port net west of 275.6 um, setup
        +82.3 ps at placement
+   * - 62
+     - The top's first ECO listed the nets that its slice clock matching
+       made, together with the nets whose pins it changed, as nets whose
+       extracted parasitics are to be dropped. A new net has none, so the
+       repair session's count of dropped nets fell short and it stopped
+       (FLW-0994, 62 of 64, on ``top-route-10``), the first time the
+       matching added delay buffers on a routed top.
+     - minor
+     - The edit script keeps the nets that it makes off the list (commit
+       ``2a8a98b``); the repair session's check is unchanged.
+     - ``top-eco-19``: 62 of 62 listed nets dropped, repair to -17.4 ps
+       setup and +20.0 ps hold in the estimate; its route not finished;
+       open

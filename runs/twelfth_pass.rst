@@ -77,5 +77,20 @@ again as ``top-eco-19`` at the fix's commit::
     [INFO FLW-1023] ECO: 62 changed nets listed, 3 new nets left off.
     [INFO FLW-0989] ECO: 62 of 62 changed nets left out of the parasitics read.
 
-The stage's repair and full route were running when this record was
-written; nothing after its repair session is judged here.
+The repair session, on the routed top's extracted parasitics with the
+listed nets estimated from their placement (``logs/.../eco/eco.log``)::
+
+    before repair        setup -239.8 ps                    hold -31.9 ps   504 slew pins
+    after design repair  setup -128.3 ps                    hold -31.9 ps    52 slew pins
+    after setup repair   setup  +21.2 ps (194 endpoints met)
+    after hold repair    setup  -17.4 ps  TNS -51.9 ps      hold +20.0 ps    52 slew pins
+
+Setup repair resized 112 cells and inserted 3 buffers; hold repair inserted
+120 buffers for 2,772 endpoints, and took back 38.6 ps of setup. The stage
+added 3,585 cells in all (the waypoint buffers and repair buffers
+included), released 128 to the legalizer and took up the wires of 41,189
+nets for the full route. Its global route left 9,677 of overflow (8,725 in
+the base route), and its detailed route left 15,575 violations after its
+first pass, in 57 minutes (the base route: 15,213 in 55). The route was
+running when this record was written; the ECO stages after it, the sign-off
+of this top and the project's checks on it have not been run.
