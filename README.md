@@ -184,7 +184,8 @@ alone took 2 hours 52 minutes in `top-route-10`; each level's database and
 views are those of its ECO stages: the slice's repairs on the routed slice
 and routes the changed nets again; the top's first matches the slice clock
 pins, repairs on the routed top and routes the whole top again, 80
-minutes on the first slice and over two hours on the signed-off one, its second buffers the nets that that route took round the leg,
+minutes on the first slice, while on the signed-off one `top-eco-19` was
+still routing after 90, its second buffers the nets that that route took round the leg,
 repairs again and routes the whole top from the kept global routes, about 70
 minutes, and the touch-up `eco3` buffers the last slow nets on guides of its
 own and routes again, about 85 minutes), runs `signoff` on each and then the
