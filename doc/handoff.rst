@@ -222,7 +222,9 @@ Each item stands in signoff/pending with its figure and run.
   ECO's database ``slice-eco-9``: setup +2.9 ps, hold +7.5 ps). The top's
   figures below are still on the slice of the first split
   (``signoff-slice-12``, on ``slice-eco-7``); the top on the new slice
-  (``top-route-10``) has reached global route only.
+  (``top-route-10``) is routed to 0 violations, with setup at -225.3 ps
+  and 551 slew pins before its ECO stages, which have not finished
+  (runs/twelfth_pass.rst).
 - Top (``signoff-top-8``, on ``top-eco-17``, the touch-up ECO of variant
   ``eco3``): setup (+17.0 ps), hold (+4.0 ps), capacitance, the port
   buffers, the clock pins, port register skew and drop pass. 14 pins are
@@ -233,6 +235,8 @@ Each item stands in signoff/pending with its figure and run.
 - The slice clock pins arrive 283.6 to 358.8 ps at SS in the routed top
   (``make -f flow/pdi_top/Makefile clock-pins`` on ``top-eco-18``), against
   about 20 ps of spread planned. The first ECO now matches them on the
-  extracted parasitics, not yet run on a routed top.
+  extracted parasitics: on ``top-route-10`` they read 305.5 to 375.7 ps,
+  and ``top-eco-19`` moved whole delay buffers to bring each nearest the
+  mean of 334.2 ps; its route has not finished.
 - Flat timing passes on the first split; the slice port budgets failed on
   it (the table above) and have not been measured on the new split.
