@@ -7,8 +7,12 @@ package pdi_pkg;
 
   // queue depths, which are also the credits at reset
   localparam int REQ_DEPTH = 6;
-  localparam int CMD_DEPTH = 6;
-  localparam int RDR_DEPTH = 4;
+  localparam int CMD_DEPTH = 4;
+  localparam int RDR_DEPTH = 12;
+
+  // vertex block buffers of a slice, and the width of a buffer number
+  localparam int BUFFERS = 6;
+  localparam int BUFFER_W = $clog2(BUFFERS);
 
   // a slice's lanes finish one primitive in this many cycles
   localparam int GRANT_GAP = (LANES >= 3) ? 3 : ((9 + LANES - 1) / LANES);

@@ -68,14 +68,14 @@ module pdi_slice (
   logic                         rewind;
 
   logic                         buffer_free;
-  logic [1:0]                   buffer_alloc;
+  logic [pdi_pkg::BUFFER_W-1:0] buffer_alloc;
   logic                         index_valid;
   logic [2:0]                   index_prim;
   logic [15:0]                  index_ray_tag;
   logic [7:0]                   index_mesh_id;
   logic [1:0]                   index_port;
   logic                         vertex_commit;
-  logic [1:0]                   vertex_alloc;
+  logic [pdi_pkg::BUFFER_W-1:0] vertex_alloc;
   logic [1:0]                   vertex_port;
   logic [15:0]                  vertex_ray_tag;
   logic [11:0]                  vertex_idx;

@@ -22,7 +22,7 @@ module pdi_slice_bank (
   output logic                 rewind,
 
   input  logic                 buffer_free,
-  input  logic [1:0]           buffer_alloc,
+  input  logic [pdi_pkg::BUFFER_W-1:0] buffer_alloc,
   input  logic                 rdr_credit,
 
   input  logic                 fill_valid,
@@ -38,7 +38,7 @@ module pdi_slice_bank (
   output logic [1:0]           index_port,
 
   output logic                 vertex_commit,
-  output logic [1:0]           vertex_alloc,
+  output logic [pdi_pkg::BUFFER_W-1:0] vertex_alloc,
   output logic [1:0]           vertex_port,
   output logic [15:0]          vertex_ray_tag,
   output logic [11:0]          vertex_idx,
@@ -58,7 +58,7 @@ module pdi_slice_bank (
     logic [7:0]  mesh_id;
     logic [15:0] ray_tag;
     logic [1:0]  port;
-    logic [1:0]  alloc;
+    logic [BUFFER_W-1:0] alloc;
     logic [11:0] idx;
     logic [4:0]  width;
     logic        err_prim;

@@ -1,5 +1,5 @@
-// Vertex side of the slice. A vertex fetch takes one of three block buffers at
-// issue and writes the command's descriptor there; when its tag compares we
+// Vertex side of the slice. A vertex fetch takes one of BUFFERS block buffers
+// at issue and writes the command's descriptor there; when its tag compares we
 // ask the bend for the port, and the three vertices are cut out of the two
 // half rows as they leave the data macro, then split by width and
 // octahedral-decoded into the buffer. A grant ships the oldest primitive of
@@ -11,10 +11,10 @@ module pdi_slice_vertex_unpack (
   input  logic                                  cmd_issue,
   input  logic [191:0]                          cmd_desc,
   output logic                                  buffer_free,
-  output logic [1:0]                            buffer_alloc,
+  output logic [pdi_pkg::BUFFER_W-1:0]          buffer_alloc,
 
   input  logic                                  vertex_commit,
-  input  logic [1:0]                            vertex_alloc,
+  input  logic [pdi_pkg::BUFFER_W-1:0]          vertex_alloc,
   input  logic [1:0]                            vertex_port,
   input  logic [15:0]                           vertex_ray_tag,
   input  logic [11:0]                           vertex_idx,
@@ -53,14 +53,14 @@ module pdi_slice_vertex_unpack (
   } desc_t;
 
   // buffers
-  logic [2:0]                buf_valid;
-  logic [2:0]                buf_ready;
-  logic [2:0][1:0]           buf_port;
-  logic [2:0][15:0]          buf_ray_tag;
-  logic [2:0][2:0]           buf_err;
-  desc_t [2:0]               buf_desc;
-  vertex_t [2:0][2:0]        buf_vertex;
-  logic [2:0][2:0]           older;
+  logic [BUFFERS-1:0]                buf_valid;
+  logic [BUFFERS-1:0]                buf_ready;
+  logic [BUFFERS-1:0][1:0]           buf_port;
+  logic [BUFFERS-1:0][15:0]          buf_ray_tag;
+  logic [BUFFERS-1:0][2:0]           buf_err;
+  desc_t [BUFFERS-1:0]               buf_desc;
+  vertex_t [BUFFERS-1:0][2:0]        buf_vertex;
+  logic [BUFFERS-1:0][BUFFERS-1:0]   older;
 
   // fetch and decode stages
   logic                      f1_valid;
@@ -71,12 +71,12 @@ module pdi_slice_vertex_unpack (
   logic [3:0]                fetch_capacity;
   logic [4:0]                fetch_width;
   logic                      fetch_width_ok;
-  logic [1:0]                fetch_alloc;
+  logic [BUFFER_W-1:0]       fetch_alloc;
   logic                      fetch_err_prim;
   logic                      fetch_err_index;
   logic                      fetch_err_vertex;
   logic [4:0]                decode_width;
-  logic [1:0]                decode_alloc;
+  logic [BUFFER_W-1:0]       decode_alloc;
   logic [2:0]                decode_err;
   logic [2:0][71:0]          window;
   logic [2:0][71:0]          half_window;
@@ -91,12 +91,12 @@ module pdi_slice_vertex_unpack (
   localparam int STEP_W = $clog2(STEPS);
   localparam bit AXIS_FIXED = (LANES % 3) == 0;
 
-  logic [2:0]                port_match;
-  logic [2:0]                grant_buf;
+  logic [BUFFERS-1:0]        port_match;
+  logic [BUFFERS-1:0]        grant_buf;
   logic                      shipping;
   logic [STEP_W-1:0]         ship_step;
-  logic [2:0]                ship_buf;
-  logic [2:0]                pick_buf;
+  logic [BUFFERS-1:0]        ship_buf;
+  logic [BUFFERS-1:0]        pick_buf;
   logic                      ship_last;
   logic [LANES-1:0]          pick_valid;
   logic [LANES-1:0][15:0]    pick_code;
@@ -104,13 +104,21 @@ module pdi_slice_vertex_unpack (
   logic [LANES-1:0][31:0]    pick_anchor;
   logic [LANES-1:0][31:0]    pick_scale;
 
-  // allocation and descriptor at issue
+  // allocation and descriptor at issue, lowest free buffer first
   assign buffer_free = ~&buf_valid;
-  assign buffer_alloc = ~buf_valid[0] ? 2'd0 : (~buf_valid[1] ? 2'd1 : 2'd2);
+
+  always_comb begin
+    buffer_alloc = '0;
+    for (int b = BUFFERS - 1; b >= 0; b--) begin
+      if (!buf_valid[b]) begin
+        buffer_alloc = BUFFER_W'(b);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 3; b++) begin
-      if (cmd_issue && buffer_alloc == 2'(b)) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (cmd_issue && buffer_alloc == BUFFER_W'(b)) begin
         buf_desc[b] <= cmd_desc;
       end
     end
@@ -118,8 +126,8 @@ module pdi_slice_vertex_unpack (
 
   // return request at tag compare
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 3; b++) begin
-      if (vertex_commit && vertex_alloc == 2'(b)) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (vertex_commit && vertex_alloc == BUFFER_W'(b)) begin
         buf_ray_tag[b] <= vertex_ray_tag;
         buf_port[b] <= vertex_port;
       end
@@ -248,8 +256,8 @@ module pdi_slice_vertex_unpack (
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 3; b++) begin
-      if (f3_valid && decode_alloc == 2'(b)) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (f3_valid && decode_alloc == BUFFER_W'(b)) begin
         buf_vertex[b] <= decoded;
         buf_err[b] <= decode_err;
       end
@@ -262,13 +270,13 @@ module pdi_slice_vertex_unpack (
       buf_valid <= '0;
       buf_ready <= '0;
     end else begin
-      for (int b = 0; b < 3; b++) begin
-        if (vertex_commit && vertex_alloc == 2'(b)) begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (vertex_commit && vertex_alloc == BUFFER_W'(b)) begin
           buf_valid[b] <= 1'b1;
         end else if (shipping && ship_last && ship_buf[b]) begin
           buf_valid[b] <= 1'b0;
         end
-        if (f3_valid && decode_alloc == 2'(b)) begin
+        if (f3_valid && decode_alloc == BUFFER_W'(b)) begin
           buf_ready[b] <= 1'b1;
         end else if (shipping && ship_last && ship_buf[b]) begin
           buf_ready[b] <= 1'b0;
@@ -281,8 +289,8 @@ module pdi_slice_vertex_unpack (
     if (!rst_n) begin
       older <= '0;
     end else if (vertex_commit) begin
-      for (int j = 0; j < 3; j++) begin
-        if (vertex_alloc != 2'(j)) begin
+      for (int j = 0; j < BUFFERS; j++) begin
+        if (vertex_alloc != BUFFER_W'(j)) begin
           older[j][vertex_alloc] <= 1'b1;
           older[vertex_alloc][j] <= 1'b0;
         end
@@ -292,12 +300,12 @@ module pdi_slice_vertex_unpack (
 
   // oldest primitive of the granted port
   always_comb begin
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < BUFFERS; b++) begin
       port_match[b] = buf_valid[b] & (buf_port[b] == gnt_port);
     end
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < BUFFERS; b++) begin
       grant_buf[b] = gnt_valid & port_match[b];
-      for (int j = 0; j < 3; j++) begin
+      for (int j = 0; j < BUFFERS; j++) begin
         if (j != b && port_match[j] && older[j][b]) begin
           grant_buf[b] = 1'b0;
         end
@@ -322,7 +330,7 @@ module pdi_slice_vertex_unpack (
       for (int j = l; j < 9; j += LANES) begin
         if (ship_step == STEP_W'(j / LANES)) begin
           pick_valid[l] = 1'b1;
-          for (int b = 0; b < 3; b++) begin
+          for (int b = 0; b < BUFFERS; b++) begin
             if (pick_buf[b]) begin
               pick_code[l] = pick_code[l] | buf_vertex[b][j / 3].code[j % 3];
               pick_normal[l] = pick_normal[l] | buf_vertex[b][j / 3].normal[j % 3];
@@ -382,7 +390,7 @@ module pdi_slice_vertex_unpack (
       lane_ray_tag <= '0;
       lane_port <= '0;
       lane_err <= '0;
-      for (int b = 0; b < 3; b++) begin
+      for (int b = 0; b < BUFFERS; b++) begin
         if (grant_buf[b]) begin
           lane_ray_tag <= buf_ray_tag[b];
           lane_port <= buf_port[b];

@@ -1,9 +1,10 @@
-// Redirect stage and command bus. A round-robin arbiter picks one redirect
-// queue head per cycle whose vertex slice has a command credit, reads the
-// mesh's descriptor from the table, and one cycle later puts the redirect
-// with its descriptor on the command bus. Fill beats own the bus in the cycle
-// they are sent, so we do not pick in the cycle that a fill's slot is known,
-// and the table port goes to a register commit or load for one cycle.
+// Redirect stage and command bus. Each redirect queue offers its oldest record
+// whose vertex slice has a command credit, and a round-robin arbiter takes
+// one offer per cycle, reads the mesh's descriptor from the table, and one
+// cycle later puts the redirect with its descriptor on the command bus. Fill
+// beats own the bus in the cycle they are sent, so we do not pick in the cycle
+// that a fill's slot is known, and the table port goes to a register commit
+// or load for one cycle.
 module pdi_redirect (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -96,13 +97,14 @@ module pdi_redirect (
       .rdr_valid  (rdr_valid[k]),
       .rdr_data   (rdr_data[k]),
       .rdr_credit (rdr_credit[k]),
+      .has_credit (has_credit),
       .head_valid (head_valid[k]),
       .head       (head[k]),
       .pop        (grant[k])
     );
-
-    assign eligible[k] = head_valid[k] & has_credit[head[k].vaddr[1:0]];
   end
+
+  assign eligible = head_valid;
 
   // arbitration
   pdi_rr_arbiter u_arbiter (

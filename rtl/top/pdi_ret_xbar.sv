@@ -1,9 +1,10 @@
 // Return crossbar. The bend counts each slice's return requests per port and
 // grants, per cycle, at most one port to each slice: every port offers itself
-// to one requesting slice in round-robin order, and every slice accepts one of
-// the ports offered to it, again in round-robin order. A grant reserves the
-// port for three beat cycles and the slice for GRANT_GAP cycles. Beats are
-// captured at the bend and passed to their port's output register.
+// to one requesting slice in round-robin order, slices with many primitives
+// waiting first, and every slice accepts one of the ports offered to it, again
+// in round-robin order. A grant reserves the port for three beat cycles and
+// the slice for GRANT_GAP cycles. Beats are captured at the bend and passed to
+// their port's output register.
 module pdi_ret_xbar (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -78,11 +79,42 @@ module pdi_ret_xbar (
     end
   end
 
+  // A slice with URGENT_WAITING or more primitives waiting for a port is
+  // offered ports ahead of the others, so that a vertex slice that a burst of
+  // redirects has filled drains before its command credits stop the redirect
+  // stage. A port that passed over a slice with fewer waiting offers its next
+  // grant to all slices in turn, so two busy slices cannot starve a third.
+  localparam int URGENT_WAITING = 4;
+
+  logic [3:0] urgent;
+
+  for (genvar k = 0; k < 4; k++) begin : g_waiting
+    logic [3:0] waiting;
+    logic [3:0] waiting_next;
+    logic       urgent_q;
+
+    assign waiting_next = waiting + 4'(token_new[k]) - 4'(|grant[k]);
+    assign urgent[k] = urgent_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting <= '0;
+        urgent_q <= 1'b0;
+      end else begin
+        waiting <= waiting_next;
+        urgent_q <= waiting_next >= 4'(URGENT_WAITING);
+      end
+    end
+  end
+
   // offers, each port to one slice
   for (genvar p = 0; p < 4; p++) begin : g_offer
     logic [3:0] request;
+    logic [3:0] candidates;
     logic [3:0] chosen;
     logic [1:0] hold;
+    logic       passed_over;
+    logic       open_turn;
 
     for (genvar k = 0; k < 4; k++) begin : g_request
       assign request[k] = ready[k][p];
@@ -90,10 +122,21 @@ module pdi_ret_xbar (
       assign grant_by_port[p][k] = grant[k][p];
     end
 
+    assign passed_over = (|(request & urgent)) & (|(request & ~urgent));
+    assign candidates = (passed_over & ~open_turn) ? (request & urgent) : request;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        open_turn <= 1'b0;
+      end else if (|grant_by_port[p]) begin
+        open_turn <= passed_over & ~open_turn;
+      end
+    end
+
     pdi_rr_arbiter u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request (request),
+      .request (candidates),
       .advance (|grant_by_port[p]),
       .grant   (chosen)
     );
