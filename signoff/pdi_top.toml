@@ -250,12 +250,6 @@ reason = "request and acknowledge of the AHB handshake, each through a two-flop 
 
 [[crossing]]
 scheme = "reset"
-from = ["fab_rst_n"]
-to = ["u_resets.u_fab_sync.meta"]
-reason = "the fabric reset pin, asserted asynchronously and released through the fabric domain's reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_resets.u_core_sync.meta", "u_resets.u_fab_core_sync.meta"]
 reason = "the core reset pin, released through the core domain's synchronizer and seen by the fabric side through a synchronizer of its own"

@@ -56,10 +56,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_DONT_USE = *_ASAP7_75t_SL
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CLOCK_GATE_MIN_FLOPS = 4
-# Each reset passes two synchronizer stages of its clock before it reaches the
-# units; synthesis proves that it opens the clock gate of every register that
-# it resets.
-export SYNC_RESET = core_rst_n core_clk 2 fab_rst_n fab_clk 2
+# The core reset passes two synchronizer stages before it reaches the units,
+# and the fabric reset, synchronous on release, goes straight to the AHB
+# slave; synthesis proves that each opens the clock gate of every register
+# that it resets.
+export SYNC_RESET = core_rst_n core_clk 2 fab_rst_n fab_clk 0
 
 # Floorplan
 # The die is an L polygon, computed from the slice and descriptor table sizes

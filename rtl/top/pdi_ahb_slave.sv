@@ -105,9 +105,11 @@ module pdi_ahb_slave (
             hresp <= 1'b1;
           end else if (idle) begin
             state <= WAIT_ACK;
-            req <= 1'b1;
           end
         end
+        // The request rises one edge after the held data are loaded. A
+        // fabric reset that falls close to an edge can then stop the load or
+        // the request, but never raise the request over stale data.
         WAIT_ACK: begin
           if (ack_sync) begin
             state <= WAIT_RELEASE;
@@ -116,6 +118,8 @@ module pdi_ahb_slave (
             state <= ERROR_FIRST;
             hresp <= 1'b1;
             req <= 1'b0;
+          end else begin
+            req <= 1'b1;
           end
         end
         WAIT_RELEASE: begin

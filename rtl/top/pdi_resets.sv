@@ -1,13 +1,11 @@
-// Reset synchronizers of both clock domains, and one register of the core
-// reset at the bend for each slice.
+// Reset synchronizers of the core domain and of the core reset seen from the
+// fabric side, and one register of the core reset at the bend for each slice.
 module pdi_resets (
   input  logic       core_clk,
   input  logic       fab_clk,
   input  logic       core_rst_n,
-  input  logic       fab_rst_n,
   output logic       core_rst_n_sync,
   output logic [3:0] slice_rst_n,
-  output logic       fab_rst_n_sync,
   output logic       fab_core_rst_n
 );
 
@@ -27,13 +25,6 @@ module pdi_resets (
   end
 
   assign slice_rst_n = slice_rst_q;
-
-  // fabric domain
-  pdi_reset_sync u_fab_sync (
-    .clk       (fab_clk),
-    .rst_in_n  (fab_rst_n),
-    .rst_out_n (fab_rst_n_sync)
-  );
 
   // The fabric side answers with ERROR while the core is held in reset.
   pdi_reset_sync u_fab_core_sync (

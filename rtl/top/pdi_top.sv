@@ -44,17 +44,14 @@ module pdi_top (
   // resets
   logic       rst_n;
   logic [3:0] slice_rst_n;
-  logic       fab_rst_n_sync;
   logic       fab_core_rst_n;
 
   pdi_resets u_resets (
     .core_clk        (core_clk),
     .fab_clk         (fab_clk),
     .core_rst_n      (core_rst_n),
-    .fab_rst_n       (fab_rst_n),
     .core_rst_n_sync (rst_n),
     .slice_rst_n     (slice_rst_n),
-    .fab_rst_n_sync  (fab_rst_n_sync),
     .fab_core_rst_n  (fab_core_rst_n)
   );
 
@@ -212,9 +209,13 @@ module pdi_top (
   logic                  csr_ack;
   logic [31:0]           csr_rdata;
 
+  // The fabric reset is the slave's HRESETn, released synchronously to
+  // fab_clk as AHB-Lite requires, so it resets the slave directly. A
+  // synchronizer would keep the slave taking write data for two edges after
+  // the pin falls, and would drop an access in the first cycle after release.
   pdi_ahb_slave u_ahb_slave (
     .clk        (fab_clk),
-    .rst_n      (fab_rst_n_sync),
+    .rst_n      (fab_rst_n),
     .core_rst_n (fab_core_rst_n),
     .hsel       (ahb_hsel),
     .haddr      (ahb_haddr),
