@@ -68,6 +68,15 @@ mode         clocks                test controls
 ``shift``    both at 100 MHz       ``scan_en`` = 1, ``test_mode`` = 1
 ============ ===================== =================================================
 
+The func constraints hold ``scan_en`` and ``test_mode`` at 0, so they time
+every functional path, the registers behind clock gates included, but neither
+test control. The shift constraints hold neither pin (held at 1, ``test_mode``
+would stop OpenSTA's clock at every clock gate), and time the chains, every
+gated register, the functional paths through the scan flops' data inputs and
+both test control trees at 100 MHz. The test controls get the 2 ns of the
+other shift ports at the top's pins and 4 ns at a slice's, which leaves the
+top 2 ns for its own tree.
+
 Scan chains
 -----------
 
@@ -134,8 +143,8 @@ runs through the top's repeater chain to the L2 port; the early misses of
 slices 0 and 1 (63 and 142 pins at SS) are at the top's hold buffers by the
 slice pins, and slice 0's clock pin arrived about 80 ps after slice 1's at
 SS in the routed top of ``top-eco-11``. In shift the same pins miss by the
-same figures; ``test_mode`` is held at 1 there, as at 0 in func, and is
-not judged.
+same figures; the shift constraints then held ``test_mode`` at 1, as func
+holds it at 0, so it was not judged.
 
 By port group, the worst margins against the two budgets over the four
 sessions (func and shift, SS and FF) are, late and early, in ps:

@@ -23,8 +23,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 
 # Mode pins
-# Func holds scan_en and test_mode at 0, in the flow as in sign-off. The shift
-# paths get their hold repair from the shift constraints after the tree.
+# Func holds scan_en and test_mode at 0, in the flow as in sign-off, so both
+# are timed in shift only. The shift paths get their hold repair from the
+# shift constraints after the tree.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Port environment

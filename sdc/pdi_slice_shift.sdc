@@ -23,12 +23,20 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 
 # Mode pins
-# Shift holds the scan enable of every flop and the test enable of every clock
-# gate at 1, so the chains shift and no clock gate stops the clock.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Shift sets no case analysis. scan_en is live here, so its tree to every scan
+# enable is timed in this mode only (func holds it at 0). test_mode is 1 in
+# test, but held at 1 it would stop OpenSTA's clock at every clock gate and
+# leave the gated registers untimed, so it is left free and its tree to the
+# gates is timed too.
 
 # Port environment
-set inputs [all_inputs -no_clocks]
+set test_controls [get_ports {scan_en test_mode}]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend inputs $port
+  }
+}
 set outputs [all_outputs]
 if {![info exists ::pdi_timing_model]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -43,3 +51,10 @@ set_input_delay {*}$outside -max 700 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 700 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# Test controls
+# scan_en and test_mode come from the tester through the top, which keeps
+# 2000 ps of the shift period for the tester, as for its other ports, and up
+# to 2000 ps more for its own buffer tree across the L to the four slices.
+set_input_delay {*}$outside -max 4000 $test_controls
+set_input_delay {*}$outside -min 0 $test_controls

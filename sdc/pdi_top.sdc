@@ -87,17 +87,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$core_outside -max 550 [get_ports {scan_out[8]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[8]}]
 
-# Test controls
-# scan_en and test_mode serve the registers of both clocks; they are set up
-# well ahead of the capture edge, which leaves the fanout tree most of a cycle.
-set_input_delay {*}$core_outside -max 100 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+# scan_en and test_mode are held at 0 here and timed in shift only.
 
 # fab_clk ports
 set fab_outside [at_mean_arrival fab_clk]
 
 # AHB-Lite slave
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+# fab_rst_n is the slave's HRESETn, released synchronously to fab_clk.
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready fab_rst_n}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 set_input_delay {*}$fab_outside -max 1100 $ahb_inputs
 set_input_delay {*}$fab_outside -min 0 $ahb_inputs
@@ -109,10 +106,6 @@ set_input_delay {*}$fab_outside -max 1100 [get_ports {scan_in[9]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$fab_outside -max 1100 [get_ports {scan_out[9]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[9]}]
-
-# Test controls
-set_input_delay {*}$fab_outside -max 100 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports {scan_en test_mode}]
 
 # Slice miss address into the L2 port
 # A slice holds miss_addr from the cycle that it raises miss_valid until its
@@ -138,13 +131,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
-# Asynchronous resets
-# core_rst_n and fab_rst_n are sampled only by the first stages of the reset
-# synchronizers of each domain (core_rst_n by both). Each pin counts from the
-# clock of its own domain, so that the synchronizers' inputs are timed, and a
-# bound of one core period from the pins keeps the release within a cycle at
-# every synchronizer; the hold check means nothing for an asynchronous pin.
+# Asynchronous reset
+# core_rst_n is sampled only by the first stages of the reset synchronizers
+# of both domains. It counts from core_clk, so that the synchronizers' inputs
+# are timed, and a bound of one core period from the pin keeps the release
+# within a cycle at every synchronizer; the hold check means nothing for an
+# asynchronous pin.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

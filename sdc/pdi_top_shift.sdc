@@ -28,9 +28,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # Mode pins
-# Shift holds the scan enable of every flop and the test enable of every clock
-# gate at 1, so the chains shift and no clock gate stops the clock.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Shift sets no case analysis. scan_en is live here, so its tree to every scan
+# enable is timed in this mode only (func holds it at 0). test_mode is 1 in
+# test, but held at 1 it would stop OpenSTA's clock at every clock gate and
+# leave the gated registers untimed, so it is left free and its tree to the
+# gates and the chain output gates is timed too.
 
 # Port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -45,11 +47,12 @@ set_max_transition 320 [current_design]
 
 # Port budgets
 # The tester drives and samples every port with registers of its own, a fifth
-# of the shift period away; chain 9 and the AHB pins count from fab_clk, all
-# other ports from core_clk.
+# of the shift period away; chain 9 and the AHB pins with fab_rst_n, the
+# slave's HRESETn, count from fab_clk, the test controls from both clocks, all
+# other ports but core_rst_n from core_clk.
 set core_outside [at_mean_arrival core_clk]
 set fab_outside [at_mean_arrival fab_clk]
-set fab_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[9]}]
+set fab_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready fab_rst_n scan_in[9]}]
 set fab_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[9]}]
 set fab_names {}
 foreach port [concat $fab_inputs $fab_outputs] {
@@ -58,7 +61,7 @@ foreach port [concat $fab_inputs $fab_outputs] {
 set core_inputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
-  if {$name ni $fab_names && $name ni {core_rst_n fab_rst_n scan_en test_mode}} {
+  if {$name ni $fab_names && $name ni {core_rst_n scan_en test_mode}} {
     lappend core_inputs $port
   }
 }
@@ -85,19 +88,36 @@ set_input_delay {*}$fab_outside -min 0 $fab_inputs
 set_output_delay {*}$fab_outside -max 2000 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
 
+# Test controls
+# scan_en and test_mode reach the registers of both clocks, so they count from
+# each, with the budget of the other ports.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 2000 $test_controls
+set_input_delay {*}$core_outside -min 0 $test_controls
+set_input_delay {*}$fab_outside -max 2000 -add_delay $test_controls
+set_input_delay {*}$fab_outside -min 0 -add_delay $test_controls
+
 # Crossings between core_clk and fab_clk
 # Each chain stays in one clock domain, so no shift path crosses. The
-# functional crossings keep the bound of func: the request and acknowledge
+# functional crossings, which reach the scan flops' data inputs too while
+# scan_en is free, keep the bound of func: the request and acknowledge
 # synchronizers and the held data behind them are the same wires.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
-# Asynchronous resets
-# The resets are released before shifting starts and are sampled only by the
-# reset synchronizers; they are timed and bounded as in func.
+# The test controls count from both clocks, so each of their paths is also
+# seen from the other clock, where the 1000 ps bound above is shorter than
+# the tester's own 2000 ps. These are the same wires as the paths timed on
+# their own clock, so they get a bound of one shift period instead, launch
+# clock latency left out, as the crossings of func get one core period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $test_controls -to [get_clocks fab_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -through $test_controls -to [get_clocks core_clk]
+
+# Asynchronous reset
+# core_rst_n is released before shifting starts and is sampled only by the
+# reset synchronizers; it is timed and bounded as in func.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

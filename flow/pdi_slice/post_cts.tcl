@@ -70,6 +70,8 @@ repair_timing_helper -max_buffer_percent 40
 # The kit's scan flops check hold on SI whatever scan_en holds, so func
 # already repairs the chains. The shift constraints are read once more for
 # what only shift times, then func again for the stages that follow.
+# The shift constraints set no case analysis, so the values of func go first.
+unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $::env(SLICE_SHIFT_SDC)
 estimate_parasitics -placement
 repair_timing_helper -hold -max_buffer_percent 40

@@ -296,6 +296,8 @@ set_propagated_clock [all_clocks]
 eco_report "after design repair"
 repair_timing -setup -setup_margin $::env(FINAL_ECO_SETUP_MARGIN) -max_buffer_percent 60
 repair_timing -hold -hold_margin $::env(FINAL_ECO_HOLD_MARGIN) -max_buffer_percent 60
+# The shift constraints set no case analysis, so the values of func go first.
+unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(FINAL_ECO_HOLD_MARGIN) -max_buffer_percent 60

@@ -124,6 +124,8 @@ set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(E
 # The margins are in the libraries' time unit, ps.
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 60
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+# The shift constraints set no case analysis, so the values of func go first.
+unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60

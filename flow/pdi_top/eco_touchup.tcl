@@ -251,6 +251,8 @@ proc eco_far_sink_hold {} {
 }
 eco_far_sink_hold
 repair_timing -hold -hold_margin $::env(TOUCHUP_HOLD_MARGIN) -max_buffer_percent 60
+# The shift constraints set no case analysis, so the values of func go first.
+unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 eco_far_sink_hold

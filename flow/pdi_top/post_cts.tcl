@@ -82,6 +82,8 @@ repair_timing_helper -max_buffer_percent 60
 # Func holds scan_en at 0, so the chains' scan inputs are timed only in
 # shift. Their hold is repaired under the shift constraints, then func is read
 # again for the stages that follow.
+# The shift constraints set no case analysis, so the values of func go first.
+unset_case_analysis [get_ports {scan_en test_mode}]
 source $::env(TOP_SHIFT_SDC)
 estimate_parasitics -placement
 repair_timing_helper -hold -max_buffer_percent 60
