@@ -111,15 +111,16 @@ bend 550 ps; the hop to slice 3 is about 300 um with cells only in the
 channels, and slice 3's ``miss_valid`` took 670.4 ps outside the slice in
 the routed top (own-checks-8).
 
-============ ========================================================== ==========
+============ ========================================================== =====================
 group        ports                                                      outside
-============ ========================================================== ==========
+============ ========================================================== =====================
 hit          ``hitp_valid``, ``hitp_data``, ``hitp_ready``              350 ps
 vertex       ``vtxp_valid``, ``vtxp_beat``, ``vtxp_data``               450 ps
 L2           ``l2_req_*``, ``l2_rsp_*``                                 550 ps
 AHB-Lite     ``ahb_*``, on ``fab_clk``                                  1.1 ns
-slice, each  command bus, return beats, L2 fill, control               700 ps max, 0 ps min
-============ ========================================================== ==========
+slice, each  command bus, return beats, L2 fill, control                700 ps max, 0 ps min
+slice, shift ``scan_en``, ``test_mode``                                 4 ns max, 0 ps min
+============ ========================================================== =====================
 
 ``make check-port-budgets`` times each slice's pins in its placed context of
 the routed top (``slice-eco-7`` in ``top-eco-17``, flat, extracted, run
