@@ -28,12 +28,13 @@ Findings of the plan review
        every port carries 0.75 beat a cycle, but a switch with one queue per
        input saturates near 0.655, so the throughput stops near 0.87.
      - serious
-     - A slice holds up to three vertex blocks, asks for a port when a tag
-       compares and serves whichever primitive is granted first. The bend
-       grants three consecutive beat cycles per port.
-     - bench ``workload`` (figure ``prims_per_kcycle``) and ``xbar``, in
-       which two slices' oldest primitives target one port while another
-       port is idle
+     - A slice holds up to six decoded primitives (three in the first
+       plan, see row 63), asks for a port when a tag compares and serves
+       whichever primitive is granted first. The bend grants three
+       consecutive beat cycles per port.
+     - bench ``workload`` with each hit's slices drawn at random (figure
+       ``prims_per_kcycle``) and ``xbar``, in which two slices' oldest
+       primitives target one port while another port is idle
    * - 2
      - A beat that lost return arbitration at the bend had nowhere to wait,
        because the stop reached the slice after all three beats had left.
@@ -766,3 +767,84 @@ Findings of the sixth pass
      - ``top-eco-19``: 62 of 62 listed nets dropped, repair to -17.4 ps
        setup and +20.0 ps hold in the estimate; its route not finished;
        open
+   * - 63
+     - The throughput run sent the hits of the four ports to four different
+       index and vertex slices in every cycle, so no two hits ever met. With
+       each hit's slices drawn at random, three primitive buffers left about
+       one primitive waiting at the bend, the vertex slices fetched 0.18 to
+       0.23 primitive a cycle each, their command queues filled, every
+       redirect queue head then waited for a full slice, and the figure was
+       820 to 860 primitives per 1000 cycles (four seeds).
+     - serious
+     - Six primitive buffers per slice, and four command queue entries
+       instead of six to keep the slice at its area. The redirect queues hold
+       twelve records and offer the oldest whose vertex slice has a command
+       credit. The return crossbar offers ports first to slices with four or
+       more primitives waiting. The bench draws each hit's slices at random.
+     - bench ``workload``; the figure stays below 1000 (README), and a burst
+       for one vertex slice still fills the redirect queues and stops the
+       in-order ports; open
+   * - 64
+     - The fabric reset passed two flops on assertion, so the AHB slave
+       went on for two ``fab_clk`` edges after ``fab_rst_n`` fell. A write
+       whose data phase the reset cut off was carried out with the data that
+       the reset master drove (0xA5 written to DESC_MESH, 12 of 12 cases),
+       and a load caught the same way loaded the staging registers.
+     - serious
+     - ``fab_rst_n`` is the slave's HRESETn: it resets the slave directly and
+       is released synchronously to ``fab_clk``, as AHB-Lite requires. The
+       request rises one edge after the held data are loaded, so a reset that
+       falls near an edge never raises it over stale data.
+     - bench ``reset_fab_edges``, inputs A and B
+   * - 65
+     - An access whose address phase ended in the first two ``fab_clk``
+       edges after the fabric reset was released got OKAY and had no effect,
+       which AHB-Lite does not allow (16 of 16 cases).
+     - serious
+     - As row 64: the slave leaves reset at the first edge after the release
+       and serves the access with wait states.
+     - bench ``reset_fab_edges`` and ``reset_fab``, an access at the first
+       and at the second edge after the release
+   * - 66
+     - The shift constraints held ``scan_en`` and ``test_mode`` at 1. With a
+       clock gate's test enable constant at 1 the timer passes no clock
+       edge through the gate, so every gated register went untimed in shift,
+       and ``scan_en``, held at 0 in func, was timed in no mode.
+     - serious
+     - Shift sets no case analysis. ``scan_en`` and ``test_mode`` are timed
+       in shift with the budget of the other shift inputs.
+     - sign-off ``shift`` mode of both levels on the new layout (not run
+       yet); open
+   * - 67
+     - The return crossbar's priority for slices with four or more
+       primitives waiting let two busy slices starve a third. Port 0 takes
+       a stream of hits for vertex slices 1 and 3 with one hit for slice 2
+       among them. Slices 1 and 3 keep six primitives each for port 0 and
+       take turns on it, so slice 2's primitive waits until the stream ends
+       (933 cycles for 300 hits behind it, 3,033 for 1,000).
+     - serious
+     - A port that passed over a slice with fewer waiting offers its next
+       grant to all slices in round-robin order. The victim then waits 27
+       cycles in the same case.
+     - bench ``xbar``, a port-0 stream of 300 hits for slices 1 and 3 with
+       one hit for slice 2, whose beats must come within 60 cycles
+   * - 68
+     - ``fab_rst_n`` that falls within the setup time of a ``fab_clk`` edge
+       may or may not reset the slave at that edge, so the interface's "from
+       the first edge after the fall" did not hold for such a fall, and the
+       timer checks no fall late in the cycle.
+     - minor
+     - The interface states that the slave takes the reset at the first
+       edge after the fall, or at the second for a fall within the setup
+       time of the first. The request rises one edge after the held data are
+       loaded, so neither edge can raise it over stale data.
+     - interface, section Resets; the cases of row 64 with falls from 100 to
+       2,080 ps after an edge
+   * - 69
+     - The shift constraints still bounded ``fab_rst_n`` as an asynchronous
+       pin sampled only by a synchronizer, while it goes to the slave's
+       state logic.
+     - minor
+     - In shift, ``fab_rst_n`` counts from ``fab_clk`` with the other
+       fabric inputs.
+     - sign-off ``shift`` mode of the top on the new layout (not run yet)

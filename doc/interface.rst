@@ -9,8 +9,9 @@ a rising edge of ``core_clk`` where both are high.
 Ports
 -----
 
-``p`` runs from 0 to 3. Every port except the clocks and resets is synchronous
-to the clock given in the table.
+``p`` runs from 0 to 3. Every port except the clocks and ``core_rst_n`` is
+synchronous to the clock given in the table. ``fab_rst_n`` is synchronous only
+on its release and may fall at any time.
 
 ===================== ===== ====== ============ ===========================================
 port                  dir   width  clock        function
@@ -18,7 +19,7 @@ port                  dir   width  clock        function
 core_clk              in    1                   core clock, 1.0 GHz
 core_rst_n            in    1      async        core reset, active low
 fab_clk               in    1                   fabric clock, 400 MHz, asynchronous
-fab_rst_n             in    1      async        fabric reset, active low
+fab_rst_n             in    1      fab_clk      fabric reset, active low (HRESETn)
 hitp_valid            in    4      core_clk     hit record valid, one bit per port
 hitp_data             in    4x64   core_clk     hit record, port p in bits 64p+63:64p
 hitp_ready            out   4      core_clk     hit record accepted, one bit per port
@@ -255,8 +256,8 @@ than the cycle after the request is taken. Beats of different IDs may
 interleave. A response cannot be refused.
 
 The L2 side belongs to the core reset domain. It never delivers, after
-``core_rst_n`` is released, a response to a request taken before it was
-asserted. A response beat that arrives during core reset is dropped. One that
+``core_rst_n`` is released, a response to a request taken before the
+release. A response beat that arrives during core reset is dropped. One that
 arrives for an ID with no request outstanding is dropped, and sets
 ``ERR.STRAY_FILL``.
 
@@ -294,9 +295,13 @@ offset     name         access content
 0x4C       CNT_ERRORS   RO     primitives returned in error
 ========== ============ ====== ================================================================
 
-The counters wrap at 2^32. A commit whose word 6 holds a width outside 8 to 16
-still writes the entry, and sets ``COMMIT_WIDTH``. ``INVALIDATE`` clears every
-valid bit of every slice in one cycle.
+A write to a read-only register gets OKAY and has no effect. Bits that the map
+does not name read as 0 and are ignored on write.
+
+The counters wrap at 2^32. A counter or ``ERR`` flag changes within two cycles
+of ``core_clk`` after the event that it records. A commit whose word 6 holds a
+width outside 8 to 16 still writes the entry, and sets ``COMMIT_WIDTH``.
+``INVALIDATE`` clears every valid bit of every slice in one cycle.
 
 Requests that meet on one address or resource
 ---------------------------------------------
@@ -313,6 +318,7 @@ A descriptor commit during hits on that mesh
     order is free.
 
 An invalidate during a fill
+    A fill lasts from the lookup that misses to its second response beat.
     The fill writes its data but does not set its valid bit. The hit that
     missed then misses again and fills again. Every hit accepted after the
     invalidate's response has completed misses on every block that was
@@ -323,51 +329,66 @@ AHB access against redirects on the descriptor table
     waits for that cycle. Which of the two goes first is free.
 
 A miss in one slice
-    The slice stops its bank until the fill has ended. Ports and redirect
-    queues are served in order, so traffic behind a hit for that slice waits
-    too, and after a few tens of cycles the whole injector can wait for the
-    fill. This is intended. Nothing is lost or repeated.
+    The slice stops its bank until the fill has ended. Ports are served in
+    order, and the redirect queues fill with records for that slice, so
+    traffic behind a hit for it waits too, and after a few tens of cycles the
+    whole injector can wait for the fill. This is intended. Nothing is lost
+    or repeated.
 
 Resets
 ------
 
-Both resets are asynchronous inputs, synchronized in their own domains, so
-their clocks must run while they are asserted. Each reset must be held low for
-at least 40 ns, which is 40 cycles of ``core_clk`` and 16 cycles of
-``fab_clk``. The two may be asserted and released in any order and at any
-time.
+``core_rst_n`` is an asynchronous input. It is synchronized by two flops in each
+clock domain, on assertion as on release, so both clocks must run while it is
+low. ``fab_rst_n`` is the AHB-Lite HRESETn of the slave and reaches it without a
+synchronizer. It may be asserted at any time and must be released synchronously
+to ``fab_clk``, after a rising edge, with the timing of the other AHB inputs
+(1.1 ns of the 2.5 ns cycle outside the block). Each reset must be held low for
+at least 40 ns, which is 40 cycles of ``core_clk`` and 16 cycles of ``fab_clk``.
+The two may be asserted and released in any order.
 
-======================== ============================================================
-while core_rst_n is low  effect
-======================== ============================================================
-hitp_ready               low, and stays low for a few cycles after the release
-vtxp_valid               low, in the cycle after the reset is seen on
-l2_req_valid             low
-l2_rsp                   every beat dropped
-AHB                      an access to any register gets an ERROR response; an access
-                         in flight gets either its normal response or ERROR
-cache                    every valid bit cleared; the descriptor table is kept
-registers                cleared to their reset values
-======================== ============================================================
+================ ==============================================================
+item             from the fourth core_clk edge after core_rst_n falls
+================ ==============================================================
+hitp_ready       low, and stays low for a few cycles after the release
+vtxp_valid       low
+l2_req_valid     low
+l2_rsp           every beat dropped
+AHB              an access whose address phase ends at the third edge of
+                 ``fab_clk`` after the fall or later gets an ERROR response, and
+                 an access in flight gets either its normal response or ERROR
+cache            every valid bit cleared, and the descriptor table kept
+registers        cleared to their reset values
+================ ==============================================================
 
-While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY
-and no transfer is taken. The core domain goes on working, and the descriptor
-table and every core register keep their values.
+At the first three edges a hit can still be accepted, a vertex beat sent and an
+L2 request taken. They are lost with the rest of the work in flight. A hit
+accepted then returns no beats, and a primitive can stop after one or two of
+its beats.
+
+The core logic works normally from the third edge of ``core_clk`` after
+``core_rst_n`` rises, and a port takes no transfer before that. ``hitp_ready``
+rises within 8 cycles of ``core_clk`` after the release. The fabric side needs
+up to 4 cycles of ``fab_clk`` to see the release. An access whose address phase
+ends within those 4 cycles gets either ERROR or its normal response, and every
+later one is served.
+
+The slave takes the reset at the first ``fab_clk`` edge after ``fab_rst_n``
+falls, or at the second if the fall comes within the setup time of the first.
+From then until the release, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY
+and no transfer is taken. An access whose data phase has not completed when
+the slave takes the reset is carried out once with the data that the master
+drove before the reset, or not at all. The slave
+leaves reset at the first ``fab_clk`` edge after the release, so an access may
+start in the first cycle and is served normally, with wait states as needed.
+The core domain goes on working, and the descriptor table and every core
+register keep their values.
+
+``fab_clk`` may stop while no AHB access is in progress and ``fab_rst_n`` is
+high, and the core domain goes on working.
 
 An access caught by either reset is carried out once or answered with ERROR,
 and never carried out twice. The AHB address, write data and read data are
 held in registers that no reset clears. They are loaded only when a new access
 starts with the handshake idle on both sides, so a reset of one side never
 changes what the other side is still reading.
-
-Both resets are synchronized by two flops, so the logic behind a reset pin
-leaves reset two edges of its clock after the pin is released. A port takes no
-transfer before that. The AHB master, which shares the fabric reset, must not
-start a transfer in the first two cycles of ``fab_clk`` after ``fab_rst_n`` is
-released. A transfer whose address phase ends in those two cycles gets OKAY
-and has no effect, and every later one is served. After ``core_rst_n`` is
-released, the fabric side needs up to
-4 cycles of ``fab_clk`` to see it. An access whose address phase ends within
-those 4 cycles gets either ERROR or its normal response, and every later one
-is served. ``hitp_ready`` rises within 8 cycles of ``core_clk`` after the
-release.

@@ -31,8 +31,8 @@ top level      ``pdi_top``       L-shaped, routes on M1 to M7
 hardened block ``pdi_slice``     ``u_slice0`` to ``u_slice3``, routes on M1 to M6
 core clock     ``core_clk``      1.0 GHz, every core register and all 18 SRAMs
 fabric clock   ``fab_clk``       400 MHz, asynchronous, the AHB-Lite slave only
-resets         ``core_rst_n``,   active low, synchronized in each domain
-               ``fab_rst_n``
+resets         ``core_rst_n``,   active low, ``core_rst_n`` synchronized in each
+               ``fab_rst_n``     domain, ``fab_rst_n`` released synchronously
 modes          ``func``,         ``shift`` runs both clocks at 100 MHz with
                ``shift``         ``scan_en`` and ``test_mode`` at 1
 sizing         ``LANES``         dequantize lanes per slice, in ``pdi_pkg``
@@ -54,13 +54,14 @@ A hit moves through these steps when both of its blocks are resident.
 3. The index slice reads both tag ways of the set, compares, and reads the
    256-bit half row that ``prim_index[3]`` names from the matching way. It
    decodes the header and the record, and sends a redirect record to the bend.
-4. The redirect stage picks one of the four redirect queues in round-robin
-   order, reads the mesh's descriptor and puts the redirect command on the
+4. Each redirect queue offers its oldest record whose vertex slice has a
+   command credit. The redirect stage takes one offer in round-robin order,
+   reads the mesh's descriptor and puts the redirect command on the
    broadcast command bus with the valid bit of the vertex slice.
 5. The vertex slice looks up the vertex block and asks the bend for the hit's
    port as soon as the tag compares. As the two half rows leave the data
    macros, it cuts out the primitive's three vertices, decodes their normals
-   and keeps them in one of three primitive buffers. When the grant returns,
+   and keeps them in one of six primitive buffers. When the grant returns,
    it sends the three vertices, one a cycle, into its dequantize lanes.
 6. The return crossbar passes each beat to its port's output register.
 
@@ -73,7 +74,9 @@ again.
 
 Index lookups and vertex fetches wait in separate queues in the slice. Vertex
 fetches have priority at the bank, so a slice never waits for its own redirect
-output. Ports and redirect queues are in order. One miss can therefore hold the
+output. Ports are served in order. A redirect queue lets a record pass older
+ones whose vertex slice has no command credit, but the records for a stalled
+slice stay in the queue and take its entries. One miss can therefore hold the
 whole injector for the length of a fill, as the interface document states.
 
 Units
@@ -84,11 +87,14 @@ level       unit                    function
 =========== ======================= ==========================================================
 top         ingress                 two-entry skid buffer per port
 top         request crossbar        per slice, round-robin among port heads, with credits
-top         redirect stage          round-robin among four redirect queues, one descriptor
+top         redirect queues         twelve records per slice, the oldest with a command credit
+                                    offered
+top         redirect stage          round-robin among the four queues' offers, one descriptor
                                     read a cycle (two ``fakeram_256x128``)
 top         command bus             one bus to all slices with a valid per slice, carrying a
                                     redirect with its descriptor or an L2 fill beat
-top         return crossbar         per port, grants of three consecutive beat cycles
+top         return crossbar         per port, grants of three consecutive beat cycles, slices
+                                    with four or more primitives waiting served first
 top         L2 port                 round-robin over the slices' misses, responses by ID
 top         AHB slave and CDC       fabric registers near the pins, one request and acknowledge
                                     handshake with held data into the core domain
@@ -101,7 +107,7 @@ slice       lookup                  tag read of both ways, compare, way select i
                                     address; valid and LRU bits in flops
 slice       fill                    victim choice, two data writes, then tag and valid
 slice       index unpack            header and one record from a half row, delta decode
-slice       vertex unpack           vertex cut-out and normal decode from the half rows, three
+slice       vertex unpack           vertex cut-out and normal decode from the half rows, six
                                     primitive buffers, one vertex a cycle into the lanes
 slice       dequantize array        ``LANES`` lanes and the beat assembly
 =========== ======================= ==========================================================
@@ -213,7 +219,8 @@ Throughput
 ----------
 
 The target is one primitive a cycle in aggregate, with blocks resident and
-spread evenly over the slices.
+spread evenly over the slices, and each hit's index and vertex slice drawn
+independently and uniformly.
 
 ============================ ========================= ===================================
 resource                     demand a primitive        load at one primitive a cycle
@@ -228,9 +235,32 @@ vertex port                  3 beats                   0.75 per port
 
 The descriptor port binds, so any idle redirect cycle under full load shows in
 the figure. A four-port switch with one queue per input saturates near 0.655 of
-its ports, which is below the 0.75 needed. That is why a slice holds up to three
-resident vertex blocks and asks for a port as soon as a tag compares, and why
-the bend grants each port three consecutive beat cycles.
+its ports, which is below the 0.75 needed. That is why a slice holds several
+decoded primitives, asks for a port as soon as a tag compares, and ships
+whichever is granted first, and why the bend grants each port three
+consecutive beat cycles.
+
+The number of primitive buffers follows from the time that one is held. A
+buffer is taken when the vertex fetch is issued and freed when the third
+vertex has gone to the lanes, at least eight cycles later (the Latency
+table, from the vertex slice's tag read to the end of the unpack stage). At a
+quarter of a primitive a cycle a slice therefore keeps about two buffers busy
+with no wait for a port at all. Three buffers left about one primitive
+waiting at the bend, and with random hits the slices fetched only 0.18 to
+0.23 primitive a cycle each. Six buffers leave about four primitives
+waiting, for different ports, so a slice usually has one for whichever port
+comes free.
+
+A vertex slice that falls behind fills its command queue (four entries), and
+the redirect stage must then find work for the other three. The redirect queues hold twelve
+records each and offer the oldest one whose vertex slice has a credit, so one
+full slice does not stop the descriptor port while records for the others
+wait. The return crossbar offers its ports first to slices with four or more
+primitives waiting, which drains such a slice at its full rate of one
+primitive in three cycles. A long burst of hits for one vertex slice can still
+fill the redirect queues with its records. The index slices then run out of
+redirect credits, the in-order ports wait for them, and the descriptor port
+idles for a few tens of cycles. The README gives the measured figure.
 
 Clocks and resets
 -----------------
@@ -255,15 +285,18 @@ root. A hop between a top register and a slice register therefore sees about
 the same clock at both ends, and the per-slice port budgets hold for every
 slice. ``fab_clk`` serves only the end of the short leg.
 
-Each reset is synchronized in its own domain by two flops and then used
-synchronously. ASAP7 scan flops have no asynchronous reset. The synchronized
-core reset is registered again at the bend for each slice and once more inside
-it. The fabric side also synchronizes ``core_rst_n`` for itself, so that it
-answers AHB accesses with ERROR during a core reset. Clock gates are inserted by
-synthesis, and the reset is part of every gated register's enable, so gated
-registers take their reset values. The L2 request registers and their arbiter
-are not gated: ``l2_req_ready`` decides their load in the cycle it arrives,
-and a clock gate would need it about 250 ps before the registers' clock.
+The core reset is synchronized by two flops and then used synchronously.
+ASAP7 scan flops have no asynchronous reset. The synchronized core reset is
+registered again at the bend for each slice and once more inside it. The
+fabric side also synchronizes ``core_rst_n`` for itself, so that it answers
+AHB accesses with ERROR during a core reset. ``fab_rst_n`` is the AHB-Lite
+HRESETn of the slave and is released synchronously to ``fab_clk``, so it
+resets the slave's registers directly, without a synchronizer. Clock gates
+are inserted by synthesis, and the reset is part of every gated register's
+enable, so gated registers take their reset values. The L2 request registers
+and their arbiter are not gated: ``l2_req_ready`` decides their load in the
+cycle it arrives, and a clock gate would need it about 250 ps before the
+registers' clock.
 
 The minimum reset length of 40 ns covers, for the core reset, two synchronizer
 stages, the two reset registers on the way to a slice and the fabric side's
