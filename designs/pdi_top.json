@@ -33,7 +33,7 @@
       "+test=normals",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_fab",
+      "+test=reset_fab,reset_fab_edges",
       "+test=reset_sweep",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"
     ]

@@ -56,7 +56,6 @@ module pdi_tb;
   localparam real SETTLE = 0.2;
   localparam real MIN_RESET = 40.0;
   localparam int CORE_GRACE = 5;
-  localparam int FAB_GRACE = 3;
   localparam int AHB_WAIT_LIMIT = 64;
 
   // race rules
@@ -228,7 +227,7 @@ module pdi_tb;
     fab_edge_time = $realtime;
     if (!fab_rst_n) begin
       fab_reset_edges <= fab_reset_edges + 1;
-      if (fab_reset_edges >= FAB_GRACE) fab_reset_acted <= 1'b1;
+      if (fab_reset_edges > 0) fab_reset_acted <= 1'b1;
     end else begin
       fab_reset_edges <= 0;
     end
@@ -340,6 +339,8 @@ module pdi_tb;
   int latency_min = 1 << 30;
   int latency_max = 0;
   int latency_last [PORTS];
+  int watch_entry = -1;
+  int watch_latency = -1;
 
   bit race_in_flight = 1'b0;
   bit race_stable_new = 1'b0;
@@ -498,6 +499,7 @@ module pdi_tb;
       beat_tag[p] = tag;
       beat_entry[p] = tag_entry[tag];
       latency_last[p] = int'(core_cycle - tag_cycle[tag]);
+      if (tag_entry[tag] == watch_entry) watch_latency = latency_last[p];
       if (latency_enable) begin
         if (latency_last[p] < latency_min) latency_min = latency_last[p];
         if (latency_last[p] > latency_max) latency_max = latency_last[p];
@@ -691,14 +693,17 @@ module pdi_tb;
   bit ahb_data_phase = 1'b0;
   bit ahb_error_first = 1'b0;
 
+  // The slave is reset at the first edge after fab_rst_n falls, so from the edge after that
+  // on its outputs must be idle. It leaves reset at the first edge after the release, where
+  // it may already take a transfer.
   always @(posedge fab_clk) begin
     if (fab_reset_acted && !finished && !scan_step) begin
-      if (fab_reset_edges > FAB_GRACE) begin
+      if (fab_reset_edges > 0) begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
           fail($sformatf("AHB: hreadyout %b hresp %b during fabric reset", ahb_hreadyout, ahb_hresp));
         ahb_data_phase = 1'b0;
         ahb_error_first = 1'b0;
-      end else if (fab_reset_edges == 0) begin
+      end else begin
         if (ahb_data_phase) begin
           if (ahb_hreadyout === 1'b0) begin
             if (ahb_hresp === 1'b1) ahb_error_first = 1'b1;
@@ -715,8 +720,8 @@ module pdi_tb;
         end else if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
           fail($sformatf("AHB: hreadyout %b hresp %b with no transfer in its data phase", ahb_hreadyout, ahb_hresp));
         end
-        if (!ahb_data_phase && ahb_hsel && ahb_htrans[1] && ahb_hready === 1'b1) ahb_data_phase = 1'b1;
       end
+      if (fab_rst_n && !ahb_data_phase && ahb_hsel && ahb_htrans[1] && ahb_hready === 1'b1) ahb_data_phase = 1'b1;
     end
   end
 
@@ -977,6 +982,11 @@ module pdi_tb;
     return int'($floor((to - FAB_PHASE) / FAB_PERIOD + 1.0e-6)) - int'($floor((from - FAB_PHASE) / FAB_PERIOD + 1.0e-6));
   endfunction
 
+  function automatic void expect_first_cycle(string what);
+    int edges = fab_edges_between(fab_release_time, ahb_address_time);
+    if (edges != 1) fail($sformatf("bench: %s ended its address phase at edge %0d after the fabric release, not at the first", what, edges));
+  endfunction
+
   // A run that follows another in the same simulation finds both resets released.
   bit started = 1'b0;
 
@@ -1007,6 +1017,8 @@ module pdi_tb;
 
   // run: workload
 
+  // Every hit is drawn at random from the whole pool, so the index and vertex slices of
+  // successive hits are independent. Each of the 16 pairs of slices holds 16 of its 256 entries.
   localparam int WORKLOAD_HITS = 1200;
   localparam int WORKLOAD_WARMUP = 200;
   localparam int WORKLOAD_WINDOW = 3000;
@@ -1027,10 +1039,10 @@ module pdi_tb;
     if (l2_request_count.num() != 32) fail($sformatf("warm-up requested %0d blocks, expected 32", l2_request_count.num()));
     clear_counters();
 
-    // all four ports busy
+    // all four ports busy, random slices
     requests = l2_taken;
     for (int p = 0; p < PORTS; p++)
-      for (int k = 0; k < WORKLOAD_HITS; k++) issue(p, pool_first[POOL_WORKLOAD] + 64 * p + k % 64);
+      for (int k = 0; k < WORKLOAD_HITS; k++) issue(p, pool_first[POOL_WORKLOAD] + $urandom_range(pool_count[POOL_WORKLOAD] - 1));
     core_wait(WORKLOAD_WARMUP);
     first_prims = prims_total;
     first_cycle = core_cycle;
@@ -1079,6 +1091,8 @@ module pdi_tb;
   // run: xbar
 
   localparam int XBAR_SLACK = 12;
+  localparam int STARVE_STREAM = 300;
+  localparam int STARVE_LIMIT = 60;
 
   task automatic run_xbar();
     int solo;
@@ -1119,6 +1133,20 @@ module pdi_tb;
     end
     busy_at_end = port_outstanding[0] + port_queue[0].size();
     if (busy_at_end == 0) fail("port 0 backlog gone before the port 1 hits ended");
+    drain();
+
+    // One port 0 hit for vertex slice 2 inside a long port 0 stream for vertex slices 1 and 3,
+    // which keep many primitives waiting for port 0, must not wait for the end of the stream.
+    for (int k = 0; k < 12; k++) issue(0, find_entry(POOL_WORKLOAD, k % 4, (k % 2) ? 3 : 1, (k / 8) % 8));
+    watch_entry = find_entry(POOL_WORKLOAD, 0, 2, 0);
+    watch_latency = -1;
+    issue(0, watch_entry);
+    for (int k = 0; k < STARVE_STREAM; k++) issue(0, find_entry(POOL_WORKLOAD, k % 4, (k % 2) ? 3 : 1, (k / 8) % 8));
+    drain(40000);
+    if (watch_latency < 0 || watch_latency > STARVE_LIMIT)
+      fail($sformatf("port 0 hit for vertex slice 2 took %0d cycles inside a stream for slices 1 and 3, limit %0d",
+                     watch_latency, STARVE_LIMIT));
+    watch_entry = -1;
     finish_traffic();
   endtask
 
@@ -1884,21 +1912,22 @@ module pdi_tb;
     if (error || ahb_waits != 0) fail($sformatf("write during fabric reset got %s after %0d wait states", error ? "ERROR" : "OKAY", ahb_waits));
     ahb_transfer(1'b0, REG_ID, 32'h0, data, error);
     if (error || ahb_waits != 0) fail($sformatf("read during fabric reset got %s after %0d wait states", error ? "ERROR" : "OKAY", ahb_waits));
-    #(fab_assert_time + 60.3 - $realtime);
+    #(fab_assert_time + 60.0 - $realtime);
     if (prims_total == earlier) fail("no primitive returned during the fabric reset");
 
-    // an access in the first cycle after the slave leaves reset, two edges
-    // after the pin
+    // an access in the first cycle after the release
+    fab_step();
     fab_rst_n = 1'b1;
-    fab_wait(2);
     reg_expect(REG_ID, ID_VALUE);
+    expect_first_cycle("read of ID");
 
     // a minimum-length fabric reset, then a write in the first cycle
     reg_expect(REG_DESC_STAGE, stage[0]);
     core_wait(50);
+    fab_step();
     fab_reset(MIN_RESET);
-    fab_wait(2);
     reg_write(REG_DESC_STAGE + 16'd16, 32'h4444_4444);
+    expect_first_cycle("write of DESC_STAGE4");
     stage[4] = 32'h4444_4444;
     reg_expect(REG_DESC_STAGE + 16'd16, stage[4]);
 
@@ -1909,6 +1938,198 @@ module pdi_tb;
     check_descriptor(8'h11);
     check_descriptor(8'hC8);
     finish_traffic();
+  endtask
+
+  // run: reset_fab_edges
+
+  localparam real OUTPUT_DELAY = 0.05;
+
+  int case_count = 0;
+  int case_misses = 0;
+
+  function automatic void record_case(bit good, string message);
+    case_count++;
+    if (!good) begin
+      case_misses++;
+      fail(message);
+    end
+  endfunction
+
+  function automatic void report_cases(string what, int expected);
+    $display("fabric reset edges: %s: %0d of %0d cases wrong", what, case_misses, case_count);
+    if (case_count != expected) fail($sformatf("bench: %s ran %0d cases, expected %0d", what, case_count, expected));
+    case_count = 0;
+    case_misses = 0;
+  endfunction
+
+  function automatic string response_name(bit error);
+    if (error) return "ERROR";
+    return "OKAY";
+  endfunction
+
+  task automatic ahb_drive_write(logic [15:0] address);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+  endtask
+
+  task automatic ahb_drive_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd0;
+  endtask
+
+  // at least MIN_RESET after the fall, SETTLE after an edge
+  task automatic release_fab_reset(realtime fall);
+    #(fall + MIN_RESET - $realtime);
+    fab_step();
+    fab_rst_n = 1'b1;
+  endtask
+
+  // A word write whose data phase is cut by a fabric reset falling offset ns after its address
+  // phase. The master shares the reset, so HWDATA turns to junk at the fall. Here the master's
+  // outputs change OUTPUT_DELAY after the edge, so that a fall at 100 ps finds the write data
+  // already on the bus.
+  task automatic caught_write(logic [15:0] address, logic [31:0] earlier, logic [31:0] value,
+                              logic [31:0] junk, real offset);
+    realtime fall;
+    logic [31:0] now;
+
+    reg_write(address, earlier);
+    fab_wait(2);
+    ahb_drive_write(address);
+    @(posedge fab_clk);
+    #(OUTPUT_DELAY);
+    ahb_drive_idle();
+    ahb_hwdata = value;
+    #(offset - OUTPUT_DELAY);
+    fall = $realtime;
+    fab_rst_n = 1'b0;
+    ahb_hwdata = junk;
+    release_fab_reset(fall);
+
+    fab_wait(4);
+    reg_read(address, now);
+    record_case(now === earlier || now === value,
+                $sformatf("write of %h to %s, fabric reset %0.0f ps after its address phase: reads %h, before %h, junk %h",
+                          value, reg_name(address), offset * 1000.0, now, earlier, junk));
+  endtask
+
+  // A fabric reset, then a word write whose address phase ends at the third edge after the
+  // release, cut by a second fabric reset offset ns after that edge. The master holds HWDATA
+  // up to the next edge and then drives junk.
+  task automatic restart_write(logic [15:0] address, logic [31:0] value, logic [31:0] junk, real offset);
+    realtime fall;
+
+    fab_step();
+    fab_reset(MIN_RESET);
+    fab_wait(2);
+    ahb_drive_write(address);
+    @(posedge fab_clk);
+    #(OUTPUT_DELAY);
+    ahb_drive_idle();
+    ahb_hwdata = value;
+    #(offset - OUTPUT_DELAY);
+    fall = $realtime;
+    fab_rst_n = 1'b0;
+    @(posedge fab_clk);
+    #(OUTPUT_DELAY);
+    ahb_hwdata = junk;
+    release_fab_reset(fall);
+    fab_wait(4);
+  endtask
+
+  task automatic run_reset_fab_edges();
+    start_run();
+
+    // writes cut in their data phase by a fabric reset
+    for (int n = 0; n < 12; n++) caught_write(REG_DESC_MESH, 32'hCC, 32'h08, 32'hA5, 0.1 + 0.18 * n);
+    report_cases("write of DESC_MESH caught by a fabric reset", 12);
+    for (int n = 0; n < 12; n++) begin
+      logic [31:0] earlier = $urandom() & 32'h3FFF_FFFF;
+      logic [31:0] value = $urandom() | 32'h8000_0000;
+      caught_write(REG_DESC_STAGE + 16'(4 * (n % 8)), earlier, value, 32'h5A5A_5A5A, 0.1 + 0.18 * n);
+    end
+    report_cases("write of DESC_STAGE caught by a fabric reset", 12);
+
+    // the first write after a fabric reset, cut by a second one
+    for (int n = 0; n < 10; n++) begin
+      logic [31:0] now;
+      reg_write(REG_DESC_MESH, 32'h09);
+      restart_write(REG_DESC_MESH, 32'h44, 32'hC3, 0.1 + 0.24 * n);
+      reg_read(REG_DESC_MESH, now);
+      record_case(now === 32'h09 || now === 32'h44,
+                  $sformatf("write of 44 to DESC_MESH, second fabric reset %0.0f ps after its address phase: reads %h, before 09, junk c3",
+                            (0.1 + 0.24 * n) * 1000.0, now));
+    end
+    report_cases("write of DESC_MESH after a fabric reset, caught by another", 10);
+
+    // A load caught the same way, with the command of a commit as junk. The stage and the entry
+    // differ, so a load, no load and a commit can all be told apart.
+    for (int n = 0; n < 10; n++) begin
+      logic [7:0] mesh = 8'hB0 + 8'(n);
+      logic [255:0] entry;
+      logic [255:0] stage;
+      logic [255:0] now;
+      logic [255:0] held;
+      string stage_note;
+      string entry_note;
+
+      for (int w = 0; w < 8; w++) begin
+        entry[32 * w +: 32] = $urandom();
+        stage[32 * w +: 32] = ~entry[32 * w +: 32];
+      end
+      commit_descriptor(mesh, entry);
+      for (int w = 0; w < 8; w++) reg_write(REG_DESC_STAGE + 16'(4 * w), stage[32 * w +: 32]);
+      restart_write(REG_DESC_CMD, 32'd2, 32'd1, 0.1 + 0.24 * n);
+      for (int w = 0; w < 8; w++) begin
+        logic [31:0] word;
+        reg_read(REG_DESC_STAGE + 16'(4 * w), word);
+        now[32 * w +: 32] = word;
+      end
+      load_descriptor(mesh, held);
+      if (now === stage) stage_note = "kept";
+      else if (now === entry) stage_note = "loaded";
+      else stage_note = "neither kept nor loaded";
+      if (held === entry) entry_note = "kept";
+      else if (held === stage) entry_note = "overwritten by the stage";
+      else entry_note = "changed";
+      record_case((now === stage || now === entry) && held === entry,
+                  $sformatf("load of entry %h, second fabric reset %0.0f ps after its address phase: stage %s, entry %s",
+                            mesh, (0.1 + 0.24 * n) * 1000.0, stage_note, entry_note));
+      table_model[int'(mesh)] = held;
+    end
+    report_cases("load after a fabric reset, caught by another", 10);
+
+    // a write whose address phase ends at the first or second edge after a fabric release
+    for (int n = 0; n < 16; n++) begin
+      int word = (n / 2) % 8;
+      bit late = n % 2;
+      logic [15:0] address = REG_DESC_STAGE + 16'(4 * word);
+      logic [31:0] earlier = $urandom();
+      logic [31:0] value = earlier ^ ($urandom() | 32'h1);
+      logic [31:0] unused;
+      logic [31:0] now;
+      bit error;
+      int edges;
+
+      reg_write(address, earlier);
+      fab_step();
+      fab_reset(MIN_RESET);
+      if (late) fab_step();
+      ahb_transfer(1'b1, address, value, unused, error);
+      edges = fab_edges_between(fab_release_time, ahb_address_time);
+      if (edges != 1 + late) fail($sformatf("bench: address phase at edge %0d after the fabric release, not %0d", edges, 1 + late));
+      reg_read(address, now);
+      record_case(!error && now === value,
+                  $sformatf("write of %h to %s at edge %0d after the fabric release: %s, reads %h, before %h",
+                            value, reg_name(address), edges, response_name(error), now, earlier));
+    end
+    report_cases("write in the first two cycles after a fabric reset", 16);
+    reg_expect(REG_ID, ID_VALUE);
   endtask
 
   // run: reset_sweep
@@ -2032,10 +2253,9 @@ module pdi_tb;
       int after_assert = fab_edges_between(asserted, ahb_address_time);
       int after_release = fab_edges_between(released, ahb_address_time);
       if (ahb_done_time < asserted) verdict = VERDICT_BEFORE;
-      else if (ahb_address_time > released && after_release >= (core_kind ? 5 : 3)) verdict = VERDICT_AFTER;
-      else if (!core_kind && ahb_address_time > released) verdict = VERDICT_IGNORED;
-      else if (ahb_address_time > asserted && ahb_address_time < released && after_assert > (core_kind ? 4 : FAB_GRACE))
-        verdict = core_kind ? VERDICT_REFUSED : VERDICT_IGNORED;
+      else if (ahb_address_time > released && after_release >= (core_kind ? 5 : 1)) verdict = VERDICT_AFTER;
+      else if (!core_kind && ahb_address_time > asserted && ahb_address_time < released) verdict = VERDICT_IGNORED;
+      else if (core_kind && ahb_address_time > asserted && ahb_address_time < released && after_assert > 4) verdict = VERDICT_REFUSED;
       else verdict = VERDICT_EITHER;
     end
     $display("sweep: %s: %s, address phase at fabric edge %0d after the assertion, %0d after the release",
@@ -2155,9 +2375,10 @@ module pdi_tb;
     for (int p = 0; p < PORTS; p++)
       for (int k = 0; k < 50; k++) issue(p, pool_first[POOL_WORKLOAD] + 64 * p + k % 64);
     core_wait(20);
+    fab_step();
     fab_reset(MIN_RESET);
-    fab_wait(2);
     reg_write(REG_DESC_STAGE + 16'd20, 32'h5555_AAAA);
+    expect_first_cycle("write of DESC_STAGE5");
     reg_expect(REG_DESC_STAGE + 16'd20, 32'h5555_AAAA);
     finish_traffic();
 
@@ -2213,6 +2434,7 @@ module pdi_tb;
       "registers": run_registers();
       "reset_core": run_reset_core();
       "reset_fab": run_reset_fab();
+      "reset_fab_edges": run_reset_fab_edges();
       "reset_sweep": run_reset_sweep();
       "reset_min": run_reset_min();
       default: fail($sformatf("unknown run %s", name));

@@ -13,7 +13,7 @@ RUNS=(
   "+test=normals"
   "+test=registers"
   "+test=reset_core"
-  "+test=reset_fab"
+  "+test=reset_fab,reset_fab_edges"
   "+test=reset_sweep"
   "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"
 )
@@ -30,7 +30,11 @@ for file in rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv rtl/macro_models/*.sv tb
   [ "$file" = rtl/common/pdi_pkg.sv ] || FILES+=("$file")
 done
 
-if ! verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+# The runs share one coroutine of about 340,000 lines of C++, which takes about 45 minutes
+# to compile with optimization and 3 without.
+if ! verilator --binary --timing -j 4 --build-jobs 4 --output-split 20000 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module pdi_tb -Mdir "$BUILD/obj" -o pdi_tb "${FILES[@]}" > "$BUILD/build.log" 2>&1; then
   tail -40 "$BUILD/build.log"
   echo "0 passed, 1 failed"

@@ -150,8 +150,11 @@ def build_workload(cases, meshes):
     """Four index and four vertex blocks in each slice, every half naming one vertex slice.
 
     Sets 0 to 7 of every slice hold these blocks, one block a set, so they stay resident.
-    Port p's k-th hit goes to index slice (p + k) mod 4 and vertex slice (index slice + k / 4)
-    mod 4, so the four ports and any four consecutive hits of a port spread over the slices.
+    Hit 64p + k of the pool goes to index slice (p + k) mod 4 and vertex slice
+    (index slice + k / 4) mod 4. Each of the 16 pairs of index and vertex slice therefore has
+    exactly 16 of the 256 hits, so the workload run, which draws every hit uniformly from the
+    pool, gets independent and uniform slices. Runs that send hit 64p + k to port p in the
+    order of k keep the four ports spread evenly over the slices.
     """
     rng = cases.rng
     widths = sorted(meshes)
