@@ -168,6 +168,14 @@ top-trial-4         pdi_top     global route   -477.6    -61,227    --       8,3
 top-route-10        pdi_top     global route   -191.4    -1,903     -32.2    8,725   --    --         eleventh_pass.rst
 top-trial-5         pdi_top     placed         -4.7      -19.4      -14.4    --      --    --         eleventh_pass.rst
 top-route-10        pdi_top     routed         -225.3    -5,500     -32.9    8,725   0     --         twelfth_pass.rst
+bench-2             pdi_top     RTL bench      --        --         --       --      --    --         thirteenth_pass.rst
+bench-3             pdi_top     RTL bench      --        --         --       --      --    --         thirteenth_pass.rst
+slice-place-11a     pdi_slice   placed         -2.4      -12.6      -9.8     --      --    6,935      thirteenth_pass.rst
+top-trial-6         pdi_top     placed         +2.6      0.0        -189.9   --      --    5,725      thirteenth_pass.rst
+slice-route-11      pdi_slice   routed         +14.1     0.0        --       0       0     --         thirteenth_pass.rst
+slice-eco-10        pdi_slice   ECO, routed    +6.9      0.0        --       --      0     --         thirteenth_pass.rst
+bench-4             pdi_top     RTL bench      --        --         --       --      --    --         thirteenth_pass.rst
+function-1          both        RTL sign-off   --        --         --       --      --    --         thirteenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

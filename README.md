@@ -26,31 +26,37 @@ placement and clock cells in
 (both from `make pictures`), and its drop map (`signoff-slice-14`) in
 [doc/images/pdi_slice_drop.png](doc/images/pdi_slice_drop.png).
 
-The design is **not signed off**. The slice is signed off on a new split of
-each hop to the bend (the bend keeps 700 ps, the slice 300 ps): it was
-rebuilt from the committed files, and its sign-off on the ECO's database,
-`signoff-slice-14` on `slice-eco-9`, ends SIGNOFF PASS. The top's
-figures are still those of the top routed on that first slice
-(`top-route-8`) and taken through its three ECO stages (`top-eco-9`, a repair
-and a full route; `top-eco-11`, which keeps every global route it need not
-change; and the touch-up `top-eco-17`): setup (+17.0 ps), hold (+4.0 ps),
-DRC, LVS, routing, levels, drop and 21 further checks pass in
-`signoff-top-8`, and 14 pins stay over the slew limit, 13 of them within
-21 ps of it. The top on the new slice (`top-route-10`) is routed, and its
-ECO stages have not finished, so the port budgets have not been measured on
-the new split. Every open item stands in
+The design is **not signed off**. The RTL of this commit repairs the
+throughput under hits with random slices (six primitive buffers per slice,
+redirect queues that let a record pass older ones for a full slice, and a
+return priority for a slice that has fallen behind), takes `fab_rst_n` as
+the AHB slave's HRESETn, and times every gated register and the `scan_en`
+tree in shift (runs/thirteenth_pass.rst). This RTL is laid out only in
+part: the slice through `slice-route-11`, the top to placement
+(`top-trial-6`, with provisional slice views), and neither level is signed
+off on it. The layout and sign-off figures of the table are therefore those
+of the design before these repairs, whose RTL is that of commit `25afd06`:
+the slice signed off there (`signoff-slice-14` on `slice-eco-9`, SIGNOFF
+PASS), and the top routed on the slice before it and taken through its
+three ECO stages (`signoff-top-8`: setup +17.0 ps, hold +4.0 ps, DRC, LVS,
+routing, levels, drop and 21 further checks pass, and 14 pins stay over the
+slew limit). With random slices the throughput is 992 to 1001 primitives per
+1000 cycles, below the target of 1000. Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
 Each figure names the run that made it; the State section gives the
-commit of each run's flow. The top's figures are on the slice of the first
-split (`slice-eco-7`), the slice's on the new split (`slice-eco-9`).
+commit of each run's flow. The throughput, the RTL latency and the slice
+utilization are of this commit's RTL; every other figure is of the design
+before the repairs (RTL of `25afd06`). Of those, the top's figures are on
+the slice of the first split (`slice-eco-7`), the slice's on the new split
+(`slice-eco-9`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, blocks resident | >= 1000 primitives per 1000 cycles | 1000 | bench `workload` (`signoff-slice-12`, `signoff-top-8`) |
-| latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`signoff-top-8`) |
+| throughput, blocks resident, random slices | >= 1000 primitives per 1000 cycles | 992 to 1001 over seeds 7 to 18 (838 to 856 before the repairs, `bench-2`) | bench `workload` (`bench-4`) |
+| latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`bench-4`) |
 | latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs | `make check-latency` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-12` |
 | top outline | <= 190,000 um2, outer edges 1.8 to 2.2 | 615.60 x 298.94 um, 184,030 um2 bounding box, 2.06 to 1 | `signoff-top-8` (floorplan of `top-route-8`) |
@@ -71,11 +77,11 @@ split (`slice-eco-7`), the slice's on the new split (`slice-eco-9`).
 | slice port budgets, four contexts | 700 ps late, 0 ps early, outside the slice (550 ps late until `f0d9f63`) | not measured on the new split; against the first: slice 3's `miss_valid` at 670.4 ps late, slice 1's `ret_req_valid` at -59.0 ps early at FF | `make check-port-budgets` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | static drop, top | <= 2.5% | 1.42% (VDD), 1.60% (VSS); 4.00% in the first full pass | `signoff-top-8` |
 | SLVT share | <= 32% per level | slice 1.5%, top 0.4% | `make check-slvt` on `slice-eco-7`, `top-eco-17` (own-checks-8) |
-| slice utilization | 54% | 53.41% placed, 59.18% routed (53.38% and 58.63% on the first split) | `make check-utilization` on `slice-route-10` and its ECO `slice-eco-9` (own-checks-10, utilization alone) |
+| slice utilization | 54% | 55.76% placed, 61.62% routed, over the limit (53.41% and 59.18% before the repairs) | `make check-utilization` on `slice-route-11` and its ECO `slice-eco-10` (own-checks-11, utilization alone) |
 | channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-eco-17` (own-checks-8) |
 | scan shift through every chain | all chains | 12 chains pass | `make check-scan` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
-| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-14`, `signoff-top-8` |
+| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `function-1` (`make function` on this RTL) |
 | mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `signoff-top-8`, `signoff-slice-14` |
 | slice cells (estimate) | about 26,000 | 43,991 synthesized (the same in `signoff-slice-14`), 40,562 routed without buffers and ties | `signoff-slice-12` |
 | top cells (estimate) | about 16,000 | 19,223 synthesized, 41,344 placed with the tree, hold and ECO buffers (36,608 before the ECOs, `signoff-top-4`) | `signoff-top-8` |
@@ -86,7 +92,22 @@ the specification's figures.
 
 ## State
 
-RTL freeze was declared at commit `8b12fc3`. Two RTL changes followed, each
+The RTL of this commit differs from the laid-out design by the repairs of
+runs/thirteenth_pass.rst (commits `536ffe8` to `a9e6b18`): six primitive
+buffers per slice and four command queue entries, redirect queues of twelve
+records that offer their oldest record with a command credit, a return
+priority for slices with four or more primitives waiting, `fab_rst_n` as
+the AHB slave's HRESETn, and shift constraints that time every gated
+register and the `scan_en` tree. On it the slice is routed (`slice-route-11`,
+0 violations) and taken through its ECO (`slice-eco-10`: +6.9 ps setup, no
+slew or capacitance pin over, in the flow's report), and the top is placed
+with provisional slice views (`top-trial-6`, +2.6 ps setup). Neither level is
+signed off on it, and the top has no clock tree, route or ECO on it. The
+top's ECO scripts (flow/pdi_top/eco_*.tcl) are the stages that `make
+signoff` runs after the top's route, on this RTL as on the one before.
+
+The rest of this section is of the design before the repairs (RTL of
+`25afd06`). RTL freeze was declared at commit `8b12fc3`. Two RTL changes followed, each
 with its reason in its commit: the L2 port takes a slice's held miss address
 one cycle after `miss_valid` (`5bb18c0`, assertion in `b2afe82`), and the
 redirect stage registers the L2 port's fill beat and its early flag, since
@@ -106,6 +127,12 @@ their own with the commands unchanged), and the touch-up ECO `top-eco-17`.
 Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
 
+- Throughput with random slices, 997 in the bench (992 to 1001 over seeds
+  7 to 18), and the slice's placed utilization, 55.76% against 54%, on this
+  RTL (runs/thirteenth_pass.rst). The bench releases `fab_rst_n` at any
+  point of the cycle in its reset sweep and minimum-length runs, which the
+  interface now forbids; zero-delay RTL does not tell the difference, a
+  timed netlist would.
 - The top on the signed-off slice (`top-route-10`, runs/eleventh_pass.rst,
   runs/twelfth_pass.rst) is routed to 0 violations, with setup at -225.3 ps
   on 168 endpoints, hold at -32.9 ps and 551 slew pins before its ECO stages
