@@ -19,11 +19,12 @@ drop map (`signoff-top-6`) in
 the global-route congestion of the top on the signed-off slice
 (`top-route-10`, 8,725 of overflow) in
 [doc/images/pdi_top_congestion.png](doc/images/pdi_top_congestion.png). The
-routed slice after its ECO (`slice-eco-9`, on the new split) is in
+routed slice on this commit's RTL after its ECO (`slice-eco-10`) is in
 [doc/images/pdi_slice_routed.png](doc/images/pdi_slice_routed.png), with its
 placement and clock cells in
 [doc/images/pdi_slice_placement.png](doc/images/pdi_slice_placement.png)
-(both from `make pictures`), and its drop map (`signoff-slice-14`) in
+(both from `make pictures`), and the drop map of the slice before the
+repairs (`signoff-slice-14`) in
 [doc/images/pdi_slice_drop.png](doc/images/pdi_slice_drop.png).
 
 The design is **not signed off**. The RTL of this commit repairs the
