@@ -112,8 +112,12 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # the tester's own 2000 ps. These are the same wires as the paths timed on
 # their own clock, so they get a bound of one shift period instead, launch
 # clock latency left out, as the crossings of func get one core period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $test_controls -to [get_clocks fab_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -through $test_controls -to [get_clocks core_clk]
+# These paths exist once the flow has put in the scan flops, so the
+# synthesized netlist, which has none, does not get the bound.
+if {[llength [get_cells -quiet -hierarchical -filter {ref_name =~ SDF*}]] > 0} {
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $test_controls -to [get_clocks fab_clk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -through $test_controls -to [get_clocks core_clk]
+}
 
 # Asynchronous reset
 # core_rst_n is released before shifting starts and is sampled only by the
