@@ -176,6 +176,9 @@ slice-route-11      pdi_slice   routed         +14.1     0.0        --       0  
 slice-eco-10        pdi_slice   ECO, routed    +6.9      0.0        --       --      0     --         thirteenth_pass.rst
 bench-4             pdi_top     RTL bench      --        --         --       --      --    --         thirteenth_pass.rst
 function-1          both        RTL sign-off   --        --         --       --      --    --         thirteenth_pass.rst
+mutants-3           both        RTL mutants    --        --         --       --      --    --         thirteenth_pass.rst
+signoff-slice-15    pdi_slice   sign-off       +8.8      0.0        +9.1     --      0     7,658      thirteenth_pass.rst
+signoff-slice-16    pdi_slice   sign-off       +8.8      0.0        +9.1     --      0     7,658      thirteenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

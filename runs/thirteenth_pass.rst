@@ -156,8 +156,60 @@ paths (worst +4,522.3 ps setup and +1.9 ps hold in the slice before its
 tree). The flow's shift hold repair read the shift SDC after func's case
 analysis, which then stayed in force; it now removes it first.
 
+Slice sign-off (signoff-slice-15, signoff-slice-16)
+---------------------------------------------------
+
+``signoff run signoff/pdi_slice.toml -j 8`` on ``slice-eco-10`` passed every
+check but ``record``, whose figures in runs/signoff.csv were those of
+``signoff-slice-14``::
+
+    FAIL  record       12 of 17 items passed
+      cell_area_um2 7657.5, recorded as 7137.5 (within 143)
+      synth_cells 45113, recorded as 43991 (within 880)
+      timed_endpoints 37665, recorded as 26766 (within 535)
+
+The timed endpoints rose by the gated registers that shift now times. The
+slice's rows of runs/signoff.csv were set to the run's figures, and the
+whole run again (``signoff-slice-16``) ends::
+
+    SIGNOFF PASS pdi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +8.8 ps in func and +3,813 ps in shift at SS, hold +9.1 ps at FF,
+clock pin slew 45.6 ps, slew 275.6 ps, port register skew 31.8 ps, static
+drop 0.33% and 0.38%, and 0 DRC violations.
+``make check-utilization`` (own-checks-11) fails at 55.76% placed against
+54%.
+
 Not run
 -------
 
-No sign-off of either level on this RTL, no top layout past placement, no
-routed figure of the slice yet, and no own checks on routed netlists.
+No top layout past placement on this RTL, no top sign-off, and of the
+project's own checks only utilization on the slice (flat timing, port
+budgets, latency on the netlists, scan, reset and SLVT need the routed top).
+The bench's reset sweep and minimum-length runs release ``fab_rst_n`` at any
+point of the cycle, which the interface now forbids; zero-delay RTL does not
+tell the difference.
+
+Bench, coverage and mutants on this RTL (function-1, mutants-3)
+----------------------------------------------------------------
+
+``make function JOBS=6`` passes on both levels: bench 16 of 16 items at the
+top and 15 of 15 at the slice, 100% of lines and branches at both, workload
+997. ``make mutants JOBS=6`` passes its bars: top 29 of 30 and 17 of 20,
+slice 29 of 30 and 19 of 20. The survivors::
+
+    survivor 5 (all): rtl/top/pdi_ret_xbar.sv:277: u_ret_xbar.beat_number[7] inverted in
+      'beat_number[k] == 2'd2', in the logic of u_ret_xbar.last_class
+    survivor 100 (control): rtl/top/pdi_csr.sv:95: ... rst_n stuck at 1, in the logic of u_csr.ack
+    survivor 102 (control): rtl/top/pdi_ahb_slave.sv:75: u_ahb_slave.ack_sync stuck at 0 in '~ack_sync'
+    survivor 110 (control): rtl/slice/pdi_deq_fmul.sv:156: ...u_fmul.tree_valid stuck at 1
+    survivor 25 (all): rtl/slice/pdi_slice_vertex_unpack.sv:276: u_vertex_unpack.ship_last stuck at 1
+      in 'shipping && ship_last', in the logic of u_vertex_unpack.buf_valid
+    survivor 90 (control): rtl/slice/pdi_slice_vertex_unpack.sv:389: '!shipping' stuck at 1
+
+Survivor 5 takes the error class of a completed primitive from the beats 0
+at the bend instead of the beats 2; the bench did not see it, and its effect
+on the ERR flags has not been worked through. Survivor 25 frees a buffer at
+the first step of its shipment; a new fetch writes the buffer's vertices
+three cycles after its issue at the earliest, after the shipment, so no run
+can see it. Neither is answered by a test yet.

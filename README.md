@@ -34,12 +34,11 @@ return priority for a slice that has fallen behind), takes `fab_rst_n` as
 the AHB slave's HRESETn, and times every gated register and the `scan_en`
 tree in shift (runs/thirteenth_pass.rst). This RTL is laid out only in
 part: the slice through `slice-route-11`, the top to placement
-(`top-trial-6`, with provisional slice views), and neither level is signed
-off on it. The layout and sign-off figures of the table are therefore those
-of the design before these repairs, whose RTL is that of commit `25afd06`:
-the slice signed off there (`signoff-slice-14` on `slice-eco-9`, SIGNOFF
-PASS), and the top routed on the slice before it and taken through its
-three ECO stages (`signoff-top-8`: setup +17.0 ps, hold +4.0 ps, DRC, LVS,
+(`top-trial-6`, with provisional slice views). The slice is signed off on
+it: `signoff-slice-16` on `slice-eco-10` ends SIGNOFF PASS. The top is not.
+Its figures in the table are those of the design before these repairs,
+whose RTL is that of commit `25afd06`: the top routed on the slice before
+it and taken through its three ECO stages (`signoff-top-8`: setup +17.0 ps, hold +4.0 ps, DRC, LVS,
 routing, levels, drop and 21 further checks pass, and 14 pins stay over the
 slew limit). With random slices the throughput is 992 to 1001 primitives per
 1000 cycles, below the target of 1000. Every open item stands in
@@ -48,26 +47,24 @@ slew limit). With random slices the throughput is 992 to 1001 primitives per
 ## Targets and results
 
 Each figure names the run that made it; the State section gives the
-commit of each run's flow. The throughput, the RTL latency and the slice
-utilization are of this commit's RTL; every other figure is of the design
-before the repairs (RTL of `25afd06`). Of those, the top's figures are on
-the slice of the first split (`slice-eco-7`), the slice's on the new split
-(`slice-eco-9`).
+commit of each run's flow. The RTL figures and the slice's are of this
+commit's RTL; the top's are of the design before the repairs (RTL of
+`25afd06`), on the slice of the first split (`slice-eco-7`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, blocks resident, random slices | >= 1000 primitives per 1000 cycles | 992 to 1001 over seeds 7 to 18 (838 to 856 before the repairs, `bench-2`) | bench `workload` (`bench-4`) |
 | latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`bench-4`) |
 | latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs | `make check-latency` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
-| slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-12` |
+| slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-16` |
 | top outline | <= 190,000 um2, outer edges 1.8 to 2.2 | 615.60 x 298.94 um, 184,030 um2 bounding box, 2.06 to 1 | `signoff-top-8` (floorplan of `top-route-8`) |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (hold missed by 0.011 ps in `signoff-slice-13`, before the ECO's hold margin) | `signoff-slice-14` |
-| slice setup, SS, extracted, both modes | >= 0 | +2.9 ps, with 300 ps of each hop (+20.6 ps with 450 ps, `signoff-slice-12`) | `signoff-slice-14` |
-| slice hold, FF, extracted, both modes | >= 0 | +7.5 ps (-0.011 ps at 1 endpoint in `signoff-slice-13`) | `signoff-slice-14` |
-| slice clock pin slew, typical | <= 60 ps | 46.6 ps (51.3 ps in `signoff-slice-12`) | `signoff-slice-14` |
-| slice slew, all corners | <= 320 ps | 272.2 ps (276.3 ps in `signoff-slice-12`) | `signoff-slice-14` |
-| slice port register skew, SS | <= 50 ps | 41.1 ps (24.4 ps in `signoff-slice-12`) | `signoff-slice-14` |
-| static drop, slice | <= 0.5% | 0.33% (VDD), 0.38% (VSS) | `signoff-slice-14` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS on this RTL, 29 checks pass (`signoff-slice-15` failed only `record`, whose figures were those of the slice before the repairs) | `signoff-slice-16` on `slice-eco-10` |
+| slice setup, SS, extracted, both modes | >= 0 | +8.8 ps in func, +3,813 ps in shift (+2.9 ps before the repairs, `signoff-slice-14`) | `signoff-slice-16` |
+| slice hold, FF, extracted, both modes | >= 0 | +9.1 ps (+7.5 ps before the repairs) | `signoff-slice-16` |
+| slice clock pin slew, typical | <= 60 ps | 45.6 ps (46.6 ps before the repairs) | `signoff-slice-16` |
+| slice slew, all corners | <= 320 ps | 275.6 ps (272.2 ps before the repairs) | `signoff-slice-16` |
+| slice port register skew, SS | <= 50 ps | 31.8 ps (41.1 ps before the repairs) | `signoff-slice-16` |
+| static drop, slice | <= 0.5% | 0.33% (VDD), 0.38% (VSS), as before the repairs | `signoff-slice-16` |
 | top setup, SS, extracted | >= 0 | +17.0 ps (+2.0 ps before the touch-up ECO, `signoff-top-6`; -182.4 ps on 6 endpoints after the first ECO, `signoff-top-5`) | `signoff-top-8` |
 | top hold, FF, extracted | >= 0 | +4.0 ps (+2.2 ps in `signoff-top-6`, -41.7 ps on 231 endpoints in `signoff-top-5`) | `signoff-top-8` |
 | top slew, all corners | <= 320 ps | 14 pins over at SS (3 at TT and FF), worst 547.3 ps, the other 13 within 21 ps (77 in `signoff-top-6`, 451 in `signoff-top-4`) | `signoff-top-8` |
@@ -83,8 +80,8 @@ the slice of the first split (`slice-eco-7`), the slice's on the new split
 | scan shift through every chain | all chains | 12 chains pass | `make check-scan` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `function-1` (`make function` on this RTL) |
-| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `signoff-top-8`, `signoff-slice-14` |
-| slice cells (estimate) | about 26,000 | 43,991 synthesized (the same in `signoff-slice-14`), 40,562 routed without buffers and ties | `signoff-slice-12` |
+| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 29 and 17, slice 29 and 19 | `mutants-3` (`make mutants` on this RTL) |
+| slice cells (estimate) | about 26,000 | 45,113 synthesized (43,991 before the repairs) | `signoff-slice-16` |
 | top cells (estimate) | about 16,000 | 19,223 synthesized, 41,344 placed with the tree, hold and ECO buffers (36,608 before the ECOs, `signoff-top-4`) | `signoff-top-8` |
 
 Figures of paths through the SRAMs rest on their typical-only timing views
@@ -100,10 +97,10 @@ records that offer their oldest record with a command credit, a return
 priority for slices with four or more primitives waiting, `fab_rst_n` as
 the AHB slave's HRESETn, and shift constraints that time every gated
 register and the `scan_en` tree. On it the slice is routed (`slice-route-11`,
-0 violations) and taken through its ECO (`slice-eco-10`: +6.9 ps setup, no
-slew or capacitance pin over, in the flow's report), and the top is placed
-with provisional slice views (`top-trial-6`, +2.6 ps setup). Neither level is
-signed off on it, and the top has no clock tree, route or ECO on it. The
+0 violations), taken through its ECO (`slice-eco-10`) and signed off
+(`signoff-slice-16`, SIGNOFF PASS), and the top is placed with provisional
+slice views (`top-trial-6`, +2.6 ps setup). The top has no clock tree,
+route, ECO or sign-off on it. The
 top's ECO scripts (flow/pdi_top/eco_*.tcl) are the stages that `make
 signoff` runs after the top's route, on this RTL as on the one before.
 
@@ -182,8 +179,14 @@ cause in [runs/](runs/runs.rst):
   (runs/slice_synth_lanes.rst).
 - The locked limits give 52,000 and 32,000 cells as the planned sizes, twice
   the requirements' 26,000 and 16,000.
-- Mutant survivors: top 6, 100, 102, 109 and slice 21 and 90, none of them
-  observable at the ports (runs/mutants_second.rst, runs/slice_fourth.rst).
+- Mutant survivors on this RTL (`mutants-3`): top 5, 100, 102 and 110, slice
+  25 and 90. 100, 102, 110 and 90 are of the kinds that earlier draws left,
+  none of them observable at the ports (runs/mutants_second.rst,
+  runs/slice_fourth.rst). Top 5 takes the error class of a completed
+  primitive from the beats 0 at the bend instead of the beats 2, and slice 25 frees a primitive
+  buffer at the first step of its shipment instead of the last, which the
+  schedule never lets a new fetch overwrite in time; neither has a test
+  that catches it yet (runs/thirteenth_pass.rst).
 - Release 1.0 is not made: `signoff run --release` needs every item closed.
 
 The records are in [runs/](runs/runs.rst). The specification is in
