@@ -228,13 +228,17 @@ Open items
 
 Each item stands in signoff/pending with its figure and run.
 
-- The slice on the new split is signed off (``signoff-slice-14``, on its
-  ECO's database ``slice-eco-9``: setup +2.9 ps, hold +7.5 ps). The top's
-  figures below are still on the slice of the first split
-  (``signoff-slice-12``, on ``slice-eco-7``); the top on the new slice
-  (``top-route-10``) is routed to 0 violations, with setup at -225.3 ps
-  and 551 slew pins before its ECO stages, which have not finished
-  (runs/twelfth_pass.rst).
+- The RTL that is handed off has six primitive buffers per slice, redirect
+  queues of twelve records and ``fab_rst_n`` as the AHB slave's HRESETn
+  (runs/thirteenth_pass.rst). The slice is signed off on it
+  (``signoff-slice-16``, on ``slice-eco-10``: setup +8.8 ps, hold
+  +9.1 ps), at 55.76% placed utilization against 54%. The top is laid out
+  on it only to placement (``top-trial-6``), so its views are not yet part
+  of the hand-off; the top's figures below are of the RTL before
+  (``25afd06``), on the slice of the first split (``signoff-slice-12``, on
+  ``slice-eco-7``).
+- Throughput with random slices is 997 primitives per 1000 cycles in the
+  bench (992 to 1001 over seeds 7 to 18), against 1000.
 - Top (``signoff-top-8``, on ``top-eco-17``, the touch-up ECO of variant
   ``eco3``): setup (+17.0 ps), hold (+4.0 ps), capacitance, the port
   buffers, the clock pins, port register skew and drop pass. 14 pins are
