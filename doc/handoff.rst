@@ -55,8 +55,10 @@ with the insertion of its Liberty view.
 Resets and modes
 ----------------
 
-Both resets are active low, asynchronous at the pins and synchronized in their
-own domain, so each clock must run while its reset is low. Each must be held
+Both resets are active low. ``core_rst_n`` is asynchronous and is synchronized
+in each clock domain, so both clocks must run while it is low. ``fab_rst_n`` is
+the AHB slave's HRESETn. It may fall at any time, is released synchronously to
+``fab_clk``, and ``fab_clk`` must run while it is low. Each must be held
 for at least 40 ns (40 cycles of ``core_clk``, 16 of ``fab_clk``), alone or
 together, in any order. What each reset does alone is given in the interface
 document, section Resets.

@@ -245,9 +245,7 @@ buffer is taken when the vertex fetch is issued and freed when the third
 vertex has gone to the lanes, at least eight cycles later (the Latency
 table, from the vertex slice's tag read to the end of the unpack stage). At a
 quarter of a primitive a cycle a slice therefore keeps about two buffers busy
-with no wait for a port at all. Three buffers left about one primitive
-waiting at the bend, and with random hits the slices fetched only 0.18 to
-0.23 primitive a cycle each. Six buffers leave about four primitives
+with no wait for a port at all. Six buffers leave about four primitives
 waiting, for different ports, so a slice usually has one for whichever port
 comes free.
 

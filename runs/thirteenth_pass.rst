@@ -25,7 +25,9 @@ eight cycles, so at a quarter of a primitive a cycle about two of a slice's
 three buffers are busy before any wait for a port. The return crossbar then
 rarely finds a primitive for the port that comes free, the vertex slices fall
 behind, their command queues fill, and every redirect queue head waits for a
-full slice. Six buffers with redirect queues that offer their oldest record
+full slice. Three buffers left about one primitive waiting at the bend, and
+counters in the vertex slices during ``bench-2`` showed each fetching only
+0.18 to 0.23 primitive a cycle against the 0.25 that the target needs. Six buffers with redirect queues that offer their oldest record
 with a credit instead of their head give 974 to 997 on seeds 1 to 4.
 
 Counters added to a copy of the redirect stage (not committed) show where the
