@@ -88,7 +88,8 @@ module pdi_slice (
   logic [$clog2(GRANT_GAP)-1:0] lane_step;
   logic [LANES-1:0]             lane_valid;
   logic [LANES-1:0][15:0]       lane_code;
-  logic [LANES-1:0][11:0]       lane_normal;
+  logic [LANES-1:0][23:0]       lane_normal;
+  logic [LANES-1:0][1:0]        lane_axis;
   logic [LANES-1:0][31:0]       lane_anchor;
   logic [LANES-1:0][31:0]       lane_scale;
   logic [15:0]                  lane_ray_tag;
@@ -262,6 +263,7 @@ module pdi_slice (
     .lane_valid       (lane_valid),
     .lane_code        (lane_code),
     .lane_normal      (lane_normal),
+    .lane_axis        (lane_axis),
     .lane_anchor      (lane_anchor),
     .lane_scale       (lane_scale),
     .lane_ray_tag     (lane_ray_tag),
@@ -278,6 +280,7 @@ module pdi_slice (
     .lane_valid   (lane_valid),
     .lane_code    (lane_code),
     .lane_normal  (lane_normal),
+    .lane_axis    (lane_axis),
     .lane_anchor  (lane_anchor),
     .lane_scale   (lane_scale),
     .lane_ray_tag (lane_ray_tag),

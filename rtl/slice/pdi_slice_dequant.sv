@@ -11,7 +11,8 @@ module pdi_slice_dequant (
   input  logic [$clog2(pdi_pkg::GRANT_GAP)-1:0] lane_step,
   input  logic [pdi_pkg::LANES-1:0]             lane_valid,
   input  logic [pdi_pkg::LANES-1:0][15:0]       lane_code,
-  input  logic [pdi_pkg::LANES-1:0][11:0]       lane_normal,
+  input  logic [pdi_pkg::LANES-1:0][23:0]       lane_normal,
+  input  logic [pdi_pkg::LANES-1:0][1:0]        lane_axis,
   input  logic [pdi_pkg::LANES-1:0][31:0]       lane_anchor,
   input  logic [pdi_pkg::LANES-1:0][31:0]       lane_scale,
   input  logic [15:0]                           lane_ray_tag,
@@ -30,6 +31,7 @@ module pdi_slice_dequant (
   localparam int STEP_W = $clog2(GRANT_GAP);
 
   typedef struct packed {
+    logic              anchor_slot;
     logic [15:0]       ray_tag;
     logic [2:0]        err;
     logic [STEP_W-1:0] step;
@@ -62,15 +64,57 @@ module pdi_slice_dequant (
   logic [LANES-1:0][31:0] normal;
 
   // lanes
+  // With three lanes each lane keeps one axis, so its normal decode reduces to
+  // that axis, and its anchor is the same for the whole shipment. The anchors
+  // then wait in two shipment registers, used in turn, instead of beside the
+  // multipliers. A shipment's last add is five cycles after its first step,
+  // and the shipment after next stores its anchor six cycles after it at the
+  // earliest.
+  localparam bit AXIS_FIXED = (LANES % 3) == 0;
+
+  logic                          anchor_slot;
+  logic [1:0][LANES-1:0][31:0]   shipment_anchor;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      anchor_slot <= 1'b0;
+    end else if (lane_active && lane_step == '0) begin
+      anchor_slot <= ~anchor_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_active && lane_step == '0) begin
+      shipment_anchor[anchor_slot] <= lane_anchor;
+    end
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    pdi_deq_lane u_lane (
+    logic [2:0][11:0] decoded;
+    logic [1:0]       axis;
+    logic [11:0]      lane_normal_axis;
+
+    pdi_oct_decode u_oct (
+      .code_x   (lane_normal[l][11:0]),
+      .code_y   (lane_normal[l][23:12]),
+      .normal_x (decoded[0]),
+      .normal_y (decoded[1]),
+      .normal_z (decoded[2])
+    );
+
+    assign axis = AXIS_FIXED ? 2'(l % 3) : lane_axis[l];
+    assign lane_normal_axis = decoded[axis];
+
+    pdi_deq_lane #(
+      .LATE_ANCHOR (AXIS_FIXED)
+    ) u_lane (
       .clk          (clk),
       .rst_n        (rst_n),
       .in_valid     (lane_valid[l]),
       .in_code      (lane_code[l]),
       .in_scale     (lane_scale[l]),
-      .in_anchor    (lane_anchor[l]),
-      .in_normal    (lane_normal[l]),
+      .in_anchor    (AXIS_FIXED ? shipment_anchor[tail[2].anchor_slot][l] : lane_anchor[l]),
+      .in_normal    (lane_normal_axis),
       .in_error     (lane_err != '0),
       .out_valid    (out_valid[l]),
       .out_position (position[l]),
@@ -89,7 +133,7 @@ module pdi_slice_dequant (
 
   always_ff @(posedge clk) begin
     if (lane_active) begin
-      tail[0] <= '{ray_tag: lane_ray_tag, err: lane_err, step: lane_step, port: lane_port};
+      tail[0] <= '{anchor_slot: anchor_slot ^ (lane_step != '0), ray_tag: lane_ray_tag, err: lane_err, step: lane_step, port: lane_port};
     end
     for (int s = 1; s < STAGES; s++) begin
       if (tail_valid[s-1]) begin

@@ -1,9 +1,9 @@
 // Vertex side of the slice. A vertex fetch takes one of BUFFERS block buffers
 // at issue and writes the command's descriptor there; when its tag compares we
 // ask the bend for the port, and the three vertices are cut out of the two
-// half rows as they leave the data macro, then split by width and
-// octahedral-decoded into the buffer. A grant ships the oldest primitive of
-// its port into the lane registers, one axis job per lane and cycle.
+// half rows as they leave the data macro and split by width into the buffer,
+// with the normals still octahedral-coded. A grant ships the oldest primitive
+// of its port into the lane registers, one axis job per lane and cycle.
 module pdi_slice_vertex_unpack (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -32,7 +32,8 @@ module pdi_slice_vertex_unpack (
   output logic [$clog2(pdi_pkg::GRANT_GAP)-1:0] lane_step,
   output logic [pdi_pkg::LANES-1:0]             lane_valid,
   output logic [pdi_pkg::LANES-1:0][15:0]       lane_code,
-  output logic [pdi_pkg::LANES-1:0][11:0]       lane_normal,
+  output logic [pdi_pkg::LANES-1:0][23:0]       lane_normal,
+  output logic [pdi_pkg::LANES-1:0][1:0]        lane_axis,
   output logic [pdi_pkg::LANES-1:0][31:0]       lane_anchor,
   output logic [pdi_pkg::LANES-1:0][31:0]       lane_scale,
   output logic [15:0]                           lane_ray_tag,
@@ -43,7 +44,7 @@ module pdi_slice_vertex_unpack (
   import pdi_pkg::*;
 
   typedef struct packed {
-    logic [2:0][11:0] normal;
+    logic [1:0][11:0] normal_code;
     logic [2:0][15:0] code;
   } vertex_t;
 
@@ -100,9 +101,8 @@ module pdi_slice_vertex_unpack (
   logic                      ship_last;
   logic [LANES-1:0]          pick_valid;
   logic [LANES-1:0][15:0]    pick_code;
-  logic [LANES-1:0][11:0]    pick_normal;
-  logic [LANES-1:0][31:0]    pick_anchor;
-  logic [LANES-1:0][31:0]    pick_scale;
+  logic [LANES-1:0][23:0]    pick_normal;
+  logic [LANES-1:0][1:0]     pick_axis;
 
   // allocation and descriptor at issue, lowest free buffer first
   assign buffer_free = ~&buf_valid;
@@ -245,14 +245,10 @@ module pdi_slice_vertex_unpack (
     end
   end
 
-  for (genvar k = 0; k < 3; k++) begin : g_oct
-    pdi_oct_decode u_oct (
-      .code_x   (window[k][59:48]),
-      .code_y   (window[k][71:60]),
-      .normal_x (decoded[k].normal[0]),
-      .normal_y (decoded[k].normal[1]),
-      .normal_z (decoded[k].normal[2])
-    );
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      decoded[k].normal_code = window[k][71:48];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -324,18 +320,16 @@ module pdi_slice_vertex_unpack (
     pick_valid = '0;
     pick_code = '0;
     pick_normal = '0;
-    pick_anchor = '0;
-    pick_scale = '0;
+    pick_axis = '0;
     for (int l = 0; l < LANES; l++) begin
       for (int j = l; j < 9; j += LANES) begin
         if (ship_step == STEP_W'(j / LANES)) begin
           pick_valid[l] = 1'b1;
+          pick_axis[l] = 2'(j % 3);
           for (int b = 0; b < BUFFERS; b++) begin
             if (pick_buf[b]) begin
               pick_code[l] = pick_code[l] | buf_vertex[b][j / 3].code[j % 3];
-              pick_normal[l] = pick_normal[l] | buf_vertex[b][j / 3].normal[j % 3];
-              pick_anchor[l] = pick_anchor[l] | buf_desc[b].anchor[j % 3];
-              pick_scale[l] = pick_scale[l] | buf_desc[b].scale[j % 3];
+              pick_normal[l] = pick_normal[l] | buf_vertex[b][j / 3].normal_code;
             end
           end
         end
@@ -373,15 +367,28 @@ module pdi_slice_vertex_unpack (
       lane_step <= ship_step;
       lane_code <= pick_code;
       lane_normal <= pick_normal;
+      lane_axis <= pick_axis;
     end
   end
 
-  // When the lane count is a multiple of three every lane keeps its axis for
-  // the whole shipment, so we load its descriptor words only at the grant.
-  always_ff @(posedge clk) begin
-    if ((gnt_valid && !shipping) || (shipping && !AXIS_FIXED)) begin
-      lane_anchor <= pick_anchor;
-      lane_scale <= pick_scale;
+  // The descriptor words come straight from the buffer of the shipment in
+  // the lanes. ship_buf names it from the cycle after the grant until the next
+  // grant, and a freed buffer keeps its descriptor until the next fetch
+  // writes one, a cycle after the last step at the earliest.
+  always_comb begin
+    lane_anchor = '0;
+    lane_scale = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int j = l; j < 9; j += LANES) begin
+        if (AXIS_FIXED || lane_step == STEP_W'(j / LANES)) begin
+          for (int b = 0; b < BUFFERS; b++) begin
+            if (ship_buf[b]) begin
+              lane_anchor[l] = lane_anchor[l] | buf_desc[b].anchor[j % 3];
+              lane_scale[l] = lane_scale[l] | buf_desc[b].scale[j % 3];
+            end
+          end
+        end
+      end
     end
   end
 
