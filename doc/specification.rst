@@ -56,13 +56,16 @@ A hit moves through these steps when both of its blocks are resident.
    decodes the header and the record, and sends a redirect record to the bend.
 4. Each redirect queue offers its oldest record whose vertex slice has a
    command credit. The redirect stage takes one offer in round-robin order,
-   reads the mesh's descriptor and puts the redirect command on the
-   broadcast command bus with the valid bit of the vertex slice.
+   from the queues with four or fewer free entries first, reads the mesh's
+   descriptor and puts the redirect command on the broadcast command bus
+   with the valid bit of the vertex slice.
 5. The vertex slice looks up the vertex block and asks the bend for the hit's
    port as soon as the tag compares. As the two half rows leave the data
-   macros, it cuts out the primitive's three vertices, decodes their normals
-   and keeps them in one of six primitive buffers. When the grant returns,
-   it sends the three vertices, one a cycle, into its dequantize lanes.
+   macros, it cuts out the primitive's three vertices, splits their position
+   codes by width and keeps them, with the normals still octahedral-coded, in
+   one of six primitive buffers. When the grant returns, it sends the three
+   vertices, one a cycle, into its dequantize lanes, and each lane decodes
+   the normal component of its axis.
 6. The return crossbar passes each beat to its port's output register.
 
 A miss in either slice stops the slice's bank. The slice sends the block
@@ -89,12 +92,14 @@ top         ingress                 two-entry skid buffer per port
 top         request crossbar        per slice, round-robin among port heads, with credits
 top         redirect queues         twelve records per slice, the oldest with a command credit
                                     offered
-top         redirect stage          round-robin among the four queues' offers, one descriptor
-                                    read a cycle (two ``fakeram_256x128``)
+top         redirect stage          round-robin among the four queues' offers, nearly full
+                                    queues first, one descriptor read a cycle (two
+                                    ``fakeram_256x128``)
 top         command bus             one bus to all slices with a valid per slice, carrying a
                                     redirect with its descriptor or an L2 fill beat
-top         return crossbar         per port, grants of three consecutive beat cycles, slices
-                                    with four or more primitives waiting served first
+top         return crossbar         per port, grants of three consecutive beat cycles, the slice
+                                    with the most primitives waiting for the port first, and a
+                                    second round for ports left over
 top         L2 port                 round-robin over the slices' misses, responses by ID
 top         AHB slave and CDC       fabric registers near the pins, one request and acknowledge
                                     handshake with held data into the core domain
@@ -107,9 +112,10 @@ slice       lookup                  tag read of both ways, compare, way select i
                                     address; valid and LRU bits in flops
 slice       fill                    victim choice, two data writes, then tag and valid
 slice       index unpack            header and one record from a half row, delta decode
-slice       vertex unpack           vertex cut-out and normal decode from the half rows, six
+slice       vertex unpack           vertex cut-out and width split from the half rows, six
                                     primitive buffers, one vertex a cycle into the lanes
-slice       dequantize array        ``LANES`` lanes and the beat assembly
+slice       dequantize array        ``LANES`` lanes, each with the normal decode of its axis,
+                                    and the beat assembly
 =========== ======================= ==========================================================
 
 Memories, clock gates and synchronizers are used only through wrappers
@@ -250,15 +256,29 @@ waiting, for different ports, so a slice usually has one for whichever port
 comes free.
 
 A vertex slice that falls behind fills its command queue (four entries), and
-the redirect stage must then find work for the other three. The redirect queues hold twelve
-records each and offer the oldest one whose vertex slice has a credit, so one
-full slice does not stop the descriptor port while records for the others
-wait. The return crossbar offers its ports first to slices with four or more
-primitives waiting, which drains such a slice at its full rate of one
-primitive in three cycles. A long burst of hits for one vertex slice can still
-fill the redirect queues with its records. The index slices then run out of
-redirect credits, the in-order ports wait for them, and the descriptor port
-idles for a few tens of cycles. The README gives the measured figure.
+the redirect stage must then find work for the other three. The redirect
+queues hold twelve records each and offer the oldest one whose vertex slice
+has a credit, so one full slice does not stop the descriptor port while
+records for the others wait.
+
+Two more things keep the descriptor port busy. The first is the return
+crossbar's choice. Each free port is offered to the slice with the most
+primitives waiting for it, and a port whose offer went to a slice that took
+another port is given, in the same cycle, to a free slice left over that
+wants it. A port and a slice that miss each other for one cycle fall out of
+step with the rest, and from then on find partners less often. The second is
+the redirect stage's order. A redirect queue that fills with records for a
+slow vertex slice stops its index slice, and since every hit port serves its
+hits in order, all four ports soon wait for that one slice and the other
+queues run dry. The redirect stage therefore takes from queues with four or
+fewer free entries first. Short request queues (four entries) help in the
+same way, because fewer hits wait at a slice that is slow to take them.
+
+With blocks resident and random slices, the redirect stage is still idle in
+a few cycles of 30,000, when all four vertex slices are full at once. The
+figure that the workload measures is therefore one primitive a cycle to
+within the primitives in flight at the two ends of its window. The README
+gives the measured figure.
 
 Clocks and resets
 -----------------

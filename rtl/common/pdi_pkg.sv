@@ -6,7 +6,7 @@ package pdi_pkg;
   localparam int PORTS = 4;
 
   // queue depths, which are also the credits at reset
-  localparam int REQ_DEPTH = 6;
+  localparam int REQ_DEPTH = 4;
   localparam int CMD_DEPTH = 4;
   localparam int RDR_DEPTH = 12;
 

@@ -14,7 +14,8 @@ module pdi_rdr_queue (
   input  logic [3:0]    has_credit,
   output logic          head_valid,
   output pdi_pkg::rdr_t head,
-  input  logic          pop
+  input  logic          pop,
+  output logic          crowded
 );
 
   import pdi_pkg::*;
@@ -90,6 +91,15 @@ module pdi_rdr_queue (
           end
         end
       end
+    end
+  end
+
+  // A queue with four or fewer free entries will soon stop its index slice.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crowded <= 1'b0;
+    end else begin
+      crowded <= $countones(valid) >= RDR_DEPTH - 4;
     end
   end
 

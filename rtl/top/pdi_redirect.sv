@@ -1,7 +1,8 @@
 // Redirect stage and command bus. Each redirect queue offers its oldest record
 // whose vertex slice has a command credit, and a round-robin arbiter takes
-// one offer per cycle, reads the mesh's descriptor from the table, and one
-// cycle later puts the redirect with its descriptor on the command bus. Fill
+// one offer per cycle, from the nearly full queues first, reads the mesh's
+// descriptor from the table, and one cycle later puts the redirect with its
+// descriptor on the command bus. Fill
 // beats own the bus in the cycle they are sent, so we do not pick in the cycle
 // that a fill's slot is known, and the table port goes to a register commit
 // or load for one cycle.
@@ -34,6 +35,8 @@ module pdi_redirect (
   logic [3:0]       head_valid;
   rdr_t [3:0]       head;
   logic [3:0]       eligible;
+  logic [3:0]       crowded;
+  logic [3:0]       first_choice;
   logic [3:0]       grant;
   logic             pick;
   logic [7:0]       pick_mesh;
@@ -100,17 +103,22 @@ module pdi_redirect (
       .has_credit (has_credit),
       .head_valid (head_valid[k]),
       .head       (head[k]),
-      .pop        (grant[k])
+      .pop        (grant[k]),
+      .crowded    (crowded[k])
     );
   end
 
   assign eligible = head_valid;
 
+  // A full queue stops its index slice, and the in-order hit ports soon all
+  // wait for that slice, so the queues that are nearly full go first.
+  assign first_choice = (|(eligible & crowded)) ? (eligible & crowded) : eligible;
+
   // arbitration
   pdi_rr_arbiter u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (eligible & {4{~(table_en | fill_soon_q)}}),
+    .request (first_choice & {4{~(table_en | fill_soon_q)}}),
     .advance (pick),
     .grant   (grant)
   );

@@ -1,10 +1,11 @@
 // Return crossbar. The bend counts each slice's return requests per port and
-// grants, per cycle, at most one port to each slice: every port offers itself
-// to one requesting slice in round-robin order, slices with many primitives
-// waiting first, and every slice accepts one of the ports offered to it, again
-// in round-robin order. A grant reserves the port for three beat cycles and
-// the slice for GRANT_GAP cycles. Beats are captured at the bend and passed to
-// their port's output register.
+// grants, per cycle, at most one port to each slice. Every free port offers
+// itself to the requesting slice with the most primitives waiting for it, ties
+// in round-robin order, and every slice accepts one of the ports offered to
+// it, again in round-robin order. A port whose offer was not taken then goes
+// to the first free slice left over that wants it. A grant reserves the port
+// for three beat cycles and the slice for GRANT_GAP cycles. Beats are captured
+// at the bend and passed to their port's output register.
 module pdi_ret_xbar (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -33,11 +34,15 @@ module pdi_ret_xbar (
   logic [3:0]           token_new;
   logic [3:0][1:0]      token_port;
   logic [3:0][3:0]      ready;
+  logic [3:0][3:0][TOKEN_W-1:0] waiting;
   logic [3:0]           port_free;
   logic [3:0]           slice_free;
   logic [3:0][3:0]      offer;
   logic [3:0][3:0]      grant;
+  logic [3:0][3:0]      grant_first;
+  logic [3:0][3:0]      grant_second;
   logic [3:0][3:0]      grant_by_port;
+  logic [3:0][3:0]      first_by_port;
 
   // return requests
   always_ff @(posedge clk) begin
@@ -66,6 +71,7 @@ module pdi_ret_xbar (
       // of grant latency.
       assign add = token_new[k] & (token_port[k] == 2'(p));
       assign ready[k][p] = ((tokens != '0) | add) & port_free[p] & slice_free[k];
+      assign waiting[k][p] = tokens + TOKEN_W'(add);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -79,57 +85,45 @@ module pdi_ret_xbar (
     end
   end
 
-  // A slice with URGENT_WAITING or more primitives waiting for a port is
-  // offered ports ahead of the others, so that a vertex slice that a burst of
-  // redirects has filled drains before its command credits stop the redirect
-  // stage. A port that passed over a slice with fewer waiting offers its next
-  // grant to all slices in turn, so two busy slices cannot starve a third.
-  localparam int URGENT_WAITING = 4;
-
-  logic [3:0] urgent;
-
-  for (genvar k = 0; k < 4; k++) begin : g_waiting
-    logic [3:0] waiting;
-    logic [3:0] waiting_next;
-    logic       urgent_q;
-
-    assign waiting_next = waiting + 4'(token_new[k]) - 4'(|grant[k]);
-    assign urgent[k] = urgent_q;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        waiting <= '0;
-        urgent_q <= 1'b0;
-      end else begin
-        waiting <= waiting_next;
-        urgent_q <= waiting_next >= 4'(URGENT_WAITING);
-      end
-    end
-  end
-
   // offers, each port to one slice
   for (genvar p = 0; p < 4; p++) begin : g_offer
     logic [3:0] request;
+    logic [3:0] longest;
     logic [3:0] candidates;
     logic [3:0] chosen;
     logic [1:0] hold;
-    logic       passed_over;
     logic       open_turn;
 
     for (genvar k = 0; k < 4; k++) begin : g_request
       assign request[k] = ready[k][p];
       assign offer[k][p] = chosen[k];
       assign grant_by_port[p][k] = grant[k][p];
+      assign first_by_port[p][k] = grant_first[k][p];
     end
 
-    assign passed_over = (|(request & urgent)) & (|(request & ~urgent));
-    assign candidates = (passed_over & ~open_turn) ? (request & urgent) : request;
+    // Slices with the most primitives waiting for this port come first. A
+    // port that passed over a requesting slice offers its next grant to all
+    // slices in turn, so two busy slices cannot starve a third.
+    always_comb begin
+      logic [TOKEN_W-1:0] most;
+      most = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (request[k] && waiting[k][p] > most) begin
+          most = waiting[k][p];
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        longest[k] = request[k] && waiting[k][p] == most;
+      end
+    end
+
+    assign candidates = open_turn ? request : longest;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         open_turn <= 1'b0;
-      end else if (|grant_by_port[p]) begin
-        open_turn <= passed_over & ~open_turn;
+      end else if (|first_by_port[p]) begin
+        open_turn <= (request != longest) & ~open_turn;
       end
     end
 
@@ -137,7 +131,7 @@ module pdi_ret_xbar (
       .clk     (clk),
       .rst_n   (rst_n),
       .request (candidates),
-      .advance (|grant_by_port[p]),
+      .advance (|first_by_port[p]),
       .grant   (chosen)
     );
 
@@ -155,6 +149,30 @@ module pdi_ret_xbar (
     end
   end
 
+  // A port left over after the first round goes to the first free slice left
+  // over that wants it, so that the pair does not lose a cycle and fall out of
+  // step with the other ports and slices.
+  always_comb begin
+    logic [3:0] slice_taken;
+    logic       placed;
+    for (int k = 0; k < 4; k++) begin
+      slice_taken[k] = |grant_first[k];
+    end
+    grant_second = '0;
+    for (int p = 0; p < 4; p++) begin
+      placed = |first_by_port[p];
+      for (int n = 0; n < 4; n++) begin
+        if (!placed && ready[(p + n) % 4][p] && !slice_taken[(p + n) % 4]) begin
+          grant_second[(p + n) % 4][p] = 1'b1;
+          slice_taken[(p + n) % 4] = 1'b1;
+          placed = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign grant = grant_first | grant_second;
+
   // acceptance, each slice one port
   for (genvar k = 0; k < 4; k++) begin : g_accept
     logic [SLICE_HOLD_W-1:0] hold;
@@ -163,8 +181,8 @@ module pdi_ret_xbar (
       .clk     (clk),
       .rst_n   (rst_n),
       .request (offer[k]),
-      .advance (|grant[k]),
-      .grant   (grant[k])
+      .advance (|grant_first[k]),
+      .grant   (grant_first[k])
     );
 
     assign slice_free[k] = (hold == '0);
