@@ -1019,9 +1019,13 @@ module pdi_tb;
 
   // Every hit is drawn at random from the whole pool, so the index and vertex slices of
   // successive hits are independent. Each of the 16 pairs of slices holds 16 of its 256 entries.
-  localparam int WORKLOAD_HITS = 1200;
-  localparam int WORKLOAD_WARMUP = 200;
-  localparam int WORKLOAD_WINDOW = 3000;
+  // Over 30,000 cycles what is in flight at the two ends of the window moves the figure by
+  // less than 0.1%. The descriptor port allows at most one primitive a cycle, so a design that
+  // never lets it idle gives 29,993 to 30,003 in the window, and the figure is rounded to the
+  // nearest primitive per 1000 cycles rather than truncated.
+  localparam int WORKLOAD_HITS = 8000;
+  localparam int WORKLOAD_WARMUP = 400;
+  localparam int WORKLOAD_WINDOW = 30000;
 
   task automatic run_workload();
     longint first_prims;
@@ -1049,7 +1053,8 @@ module pdi_tb;
     core_wait(WORKLOAD_WINDOW);
     for (int p = 0; p < PORTS; p++)
       if (port_queue[p].size() == 0) fail($sformatf("port %0d ran dry inside the measurement window", p));
-    figure = int'((prims_total - first_prims) * 1000 / (core_cycle - first_cycle));
+    figure = int'(((prims_total - first_prims) * 1000 + (core_cycle - first_cycle) / 2) / (core_cycle - first_cycle));
+    $display("workload: %0d primitives in %0d cycles", prims_total - first_prims, core_cycle - first_cycle);
     $display("FIGURE prims_per_kcycle %0d", figure);
 
     finish_traffic();
@@ -2451,7 +2456,7 @@ module pdi_tb;
     load_cases();
 
     case (test_name)
-      "workload": watchdog_ns = 60000.0;
+      "workload": watchdog_ns = 120000.0;
       "reset_sweep": watchdog_ns = 150000.0;
       default: watchdog_ns = 60000.0;
     endcase
