@@ -3,9 +3,9 @@
 // itself to the requesting slice with the most primitives waiting for it, ties
 // in round-robin order, and every slice accepts one of the ports offered to
 // it, again in round-robin order. A port whose offer was not taken then goes
-// to the first free slice left over that wants it. A grant reserves the port
-// for three beat cycles and the slice for GRANT_GAP cycles. Beats are captured
-// at the bend and passed to their port's output register.
+// to a free slice left over that wants it. A grant reserves the port for three
+// beat cycles and the slice for GRANT_GAP cycles. Beats are captured at the
+// bend and passed to their port's output register.
 module pdi_ret_xbar (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -34,7 +34,7 @@ module pdi_ret_xbar (
   logic [3:0]           token_new;
   logic [3:0][1:0]      token_port;
   logic [3:0][3:0]      ready;
-  logic [3:0][3:0][TOKEN_W-1:0] waiting;
+  logic [3:0][3:0][TOKEN_W-1:0] count;
   logic [3:0]           port_free;
   logic [3:0]           slice_free;
   logic [3:0][3:0]      offer;
@@ -71,7 +71,7 @@ module pdi_ret_xbar (
       // of grant latency.
       assign add = token_new[k] & (token_port[k] == 2'(p));
       assign ready[k][p] = ((tokens != '0) | add) & port_free[p] & slice_free[k];
-      assign waiting[k][p] = tokens + TOKEN_W'(add);
+      assign count[k][p] = tokens;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -101,20 +101,19 @@ module pdi_ret_xbar (
       assign first_by_port[p][k] = grant_first[k][p];
     end
 
-    // Slices with the most primitives waiting for this port come first. A
-    // port that passed over a requesting slice offers its next grant to all
-    // slices in turn, so two busy slices cannot starve a third.
-    always_comb begin
-      logic [TOKEN_W-1:0] most;
-      most = '0;
-      for (int k = 0; k < 4; k++) begin
-        if (request[k] && waiting[k][p] > most) begin
-          most = waiting[k][p];
-        end
+    // Slices with the most primitives waiting for this port come first. The
+    // counts leave out the requests captured in this cycle, so that the
+    // comparisons start from flops. A port that passed over a requesting
+    // slice offers its next grant to all slices in turn, so two busy slices
+    // cannot starve a third.
+    for (genvar k = 0; k < 4; k++) begin : g_longest
+      logic [3:0] more;
+
+      for (genvar j = 0; j < 4; j++) begin : g_more
+        assign more[j] = count[j][p] > count[k][p];
       end
-      for (int k = 0; k < 4; k++) begin
-        longest[k] = request[k] && waiting[k][p] == most;
-      end
+
+      assign longest[k] = request[k] & ~|(request & more);
     end
 
     assign candidates = open_turn ? request : longest;
@@ -150,23 +149,38 @@ module pdi_ret_xbar (
   end
 
   // A port left over after the first round goes to the first free slice left
-  // over that wants it, so that the pair does not lose a cycle and fall out of
-  // step with the other ports and slices.
+  // over that wants it, counting from its own number, so that the pair does
+  // not lose a cycle and fall out of step with the other ports and slices.
+  // Where two such ports pick the same slice the lower-numbered one takes it,
+  // and the other waits a cycle. The picks are made side by side to keep the
+  // grant path short.
+  logic [3:0]      slice_taken;
+  logic [3:0]      spare_found;
+  logic [3:0][1:0] spare;
+
   always_comb begin
-    logic [3:0] slice_taken;
-    logic       placed;
     for (int k = 0; k < 4; k++) begin
       slice_taken[k] = |grant_first[k];
     end
+    for (int p = 0; p < 4; p++) begin
+      spare_found[p] = 1'b0;
+      spare[p] = '0;
+      for (int n = 3; n >= 0; n--) begin
+        if (!(|first_by_port[p]) && ready[(p + n) % 4][p] && !slice_taken[(p + n) % 4]) begin
+          spare_found[p] = 1'b1;
+          spare[p] = 2'((p + n) % 4);
+        end
+      end
+    end
     grant_second = '0;
     for (int p = 0; p < 4; p++) begin
-      placed = |first_by_port[p];
-      for (int n = 0; n < 4; n++) begin
-        if (!placed && ready[(p + n) % 4][p] && !slice_taken[(p + n) % 4]) begin
-          grant_second[(p + n) % 4][p] = 1'b1;
-          slice_taken[(p + n) % 4] = 1'b1;
-          placed = 1'b1;
-        end
+      logic claimed;
+      claimed = 1'b0;
+      for (int q = 0; q < p; q++) begin
+        claimed = claimed | (spare_found[q] && spare[q] == spare[p]);
+      end
+      if (spare_found[p] && !claimed) begin
+        grant_second[spare[p]][p] = 1'b1;
       end
     end
   end
