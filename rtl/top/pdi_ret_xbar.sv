@@ -102,15 +102,21 @@ module pdi_ret_xbar (
     end
 
     // Slices with the most primitives waiting for this port come first. The
-    // counts leave out the requests captured in this cycle, so that the
-    // comparisons start from flops. A port that passed over a requesting
-    // slice offers its next grant to all slices in turn, so two busy slices
-    // cannot starve a third.
+    // counts are compared pairwise a cycle early and the results registered,
+    // which keeps the comparators off the grant path. A port that passed
+    // over a requesting slice offers its next grant to all slices in turn,
+    // so two busy slices cannot starve a third.
     for (genvar k = 0; k < 4; k++) begin : g_longest
       logic [3:0] more;
 
       for (genvar j = 0; j < 4; j++) begin : g_more
-        assign more[j] = count[j][p] > count[k][p];
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            more[j] <= 1'b0;
+          end else begin
+            more[j] <= count[j][p] > count[k][p];
+          end
+        end
       end
 
       assign longest[k] = request[k] & ~|(request & more);
