@@ -95,10 +95,11 @@ finish: route
 ECO_RESULTS := $(WORK)/results/asap7/pdi_slice/eco
 # Repair aims 10% under the slew limit, so that the rerouted nets stay inside
 # it, and 5 ps over the hold limit, for the same reason.
-ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=5
+ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_R
 eco: finish
 	@$(STAGE) eco $(ECO_RESULTS)/6_final.gds \
-	  $(STAMPS)/finish $(COMMON)/eco.tcl $(SLICE)/eco_sram_clocks.tcl \
+	  $(STAMPS)/finish $(COMMON)/eco.tcl $(SLICE)/eco_edits.tcl $(SLICE)/eco_sram_clocks.tcl \
+	  $(SLICE)/eco_sram_buffers.tcl $(SLICE)/eco_port_buffers.tcl \
 	  $(ROOT)/sdc/pdi_slice.sdc $(ECO_SETTINGS) -- \
 	  $(MAKE) --no-print-directory -f $(SLICE)/Makefile eco-run
 
@@ -106,7 +107,7 @@ eco-run:
 	@$(ORFS) FLOW_VARIANT=eco run ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
 	  ECO_DRC_REPORT=$(WORK)/reports/asap7/pdi_slice/base/5_route_drc.rpt \
 	  ECO_SDC=$(ROOT)/sdc/pdi_slice.sdc ECO_RESULTS=$(ECO_RESULTS) \
-	  ECO_EDIT_TCL=$(SLICE)/eco_sram_clocks.tcl $(ECO_SETTINGS) \
+	  ECO_EDIT_TCL=$(SLICE)/eco_edits.tcl $(ECO_SETTINGS) \
 	  RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=eco
 	@$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
