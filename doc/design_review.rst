@@ -779,11 +779,10 @@ Findings of the sixth pass
      - Six primitive buffers per slice, and four command queue entries
        instead of six to keep the slice at its area. The redirect queues hold
        twelve records and offer the oldest whose vertex slice has a command
-       credit. The return crossbar offers ports first to slices with four or
-       more primitives waiting. The bench draws each hit's slices at random.
-     - bench ``workload``; the figure stays below 1000 (README), and a burst
-       for one vertex slice still fills the redirect queues and stops the
-       in-order ports; open
+       credit. The return crossbar offers each port first to the slice with
+       the most primitives waiting for it (row 70). The bench draws each
+       hit's slices at random.
+     - bench ``workload``; the rest of the shortfall is row 70
    * - 64
      - The fabric reset passed two flops on assertion, so the AHB slave
        went on for two ``fab_clk`` edges after ``fab_rst_n`` fell. A write
@@ -848,3 +847,34 @@ Findings of the sixth pass
      - In shift, ``fab_rst_n`` counts from ``fab_clk`` with the other
        fabric inputs.
      - sign-off ``shift`` mode of the top on the new layout (not run yet)
+   * - 70
+     - With the fixes of row 63 the figure with random slices was 992 to
+       1001 primitives per 1000 cycles over twelve seeds. Two causes were
+       counted in the RTL. A port and a slice that missed each other at the
+       return crossbar for one cycle fell out of step with the other pairs,
+       so primitives waited longer and the vertex slices' command queues
+       filled. And a redirect queue full of records for a slow vertex slice
+       stopped its index slice, after which every in-order hit port waited
+       for that slice and the other queues ran dry.
+     - serious
+     - Each free port is offered to the slice with the most primitives
+       waiting for it, and a port whose offer was not taken goes in the same
+       cycle to a free slice left over that wants it. The counts are compared
+       a cycle early, to keep the grant path short. The redirect stage
+       takes from queues with four or fewer free entries first. Request
+       queues hold four hits instead of six. The descriptor port still idles
+       in a few cycles of 30,000, when all four vertex slices are full.
+     - bench ``workload`` (30,000 cycles, figure rounded to the nearest
+       primitive per 1000 cycles): 1000 in ``bench-8``, and ``xbar``
+   * - 71
+     - Six primitive buffers put the slice at 55.8% of its core against the
+       54% that the floorplan is sized for.
+     - serious
+     - The buffers keep the normals octahedral-coded, and each dequantize
+       lane decodes the normal component of its own axis. The position
+       anchor and scale are read from the buffer's descriptor, which stays
+       in place until the buffer is issued again, instead of being copied
+       with every vertex, and the lanes share two shipment anchor registers
+       used in turn.
+     - ``make check-utilization``: 53.65% placed on ``slice-route-12``
+       (own-checks-12)
