@@ -179,6 +179,27 @@ function-1          both        RTL sign-off   --        --         --       -- 
 mutants-3           both        RTL mutants    --        --         --       --      --    --         thirteenth_pass.rst
 signoff-slice-15    pdi_slice   sign-off       +8.8      0.0        +9.1     --      0     7,658      thirteenth_pass.rst
 signoff-slice-16    pdi_slice   sign-off       +8.8      0.0        +9.1     --      0     7,658      thirteenth_pass.rst
+bench-5             pdi_top     RTL bench      --        --         --       --      --    --         fourteenth_pass.rst
+slice-place-12a     pdi_slice   placed         --        --         --       --      --    --         fourteenth_pass.rst
+slice-place-12b     pdi_slice   placed         --        --         --       --      --    6,349      fourteenth_pass.rst
+bench-6             pdi_top     RTL bench      --        --         --       --      --    --         fourteenth_pass.rst
+mutants-4           both        RTL mutants    --        --         --       --      --    --         fourteenth_pass.rst
+top-trial-7         pdi_top     placed         -221.7    -7,627.6   -30.5    --      --    5,882      fourteenth_pass.rst
+bench-7             pdi_top     RTL bench      --        --         --       --      --    --         fourteenth_pass.rst
+top-trial-8         pdi_top     placed         -5.0      -33.5      -30.8    --      --    --         fourteenth_pass.rst
+function-2          both        RTL sign-off   --        --         --       --      --    --         fourteenth_pass.rst
+top-trial-9         pdi_top     placed         -3.0      -9.0       -31.1    --      --    5,817      fourteenth_pass.rst
+bench-8             pdi_top     RTL bench      --        --         --       --      --    --         fourteenth_pass.rst
+slice-route-12      pdi_slice   routed         +8.6      0.0        --       0       0     --         fourteenth_pass.rst
+slice-eco-11        pdi_slice   ECO, routed    +3.6      0.0        --       --      0     --         fourteenth_pass.rst
+own-checks-12       pdi_slice   utilization    --        --         --       --      --    --         fourteenth_pass.rst
+signoff-slice-17    pdi_slice   sign-off       +3.6      0.0        +4.5     --      0     7,217      fourteenth_pass.rst
+top-route-11        pdi_top     global route   -1,106.2  -103,214   --       11,072  --    --         fourteenth_pass.rst
+function-3          pdi_top     RTL sign-off   --        --         --       --      --    --         fourteenth_pass.rst
+mutants-5           both        RTL mutants    --        --         --       --      --    --         fourteenth_pass.rst
+slice-eco-12        pdi_slice   ECO, routed    +3.6      0.0        --       --      0     --         fourteenth_pass.rst
+own-checks-13       pdi_slice   utilization    --        --         --       --      --    --         fourteenth_pass.rst
+signoff-slice-18    pdi_slice   sign-off       +3.6      0.0        +4.0     --      0     7,218      fourteenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

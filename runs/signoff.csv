@@ -1,19 +1,19 @@
 name,figure,value
 pdi_slice,bench_latency_max_cycles,24
 pdi_slice,bench_latency_spread_cycles,0
-pdi_slice,bench_prims_per_kcycle,997
-pdi_slice,cell_area_um2,7657.53
+pdi_slice,bench_prims_per_kcycle,1000
+pdi_slice,cell_area_um2,7218.32
 pdi_slice,core_area_um2,17356
 pdi_slice,die_area_um2,17929.9
 pdi_slice,excepted_endpoints,0
 pdi_slice,exceptions,1
-pdi_slice,hold_slack_ns,0.009088
+pdi_slice,hold_slack_ns,0.003968
 pdi_slice,period_ns,1
-pdi_slice,power_mw,29.8277
-pdi_slice,setup_slack_ns,0.008751
-pdi_slice,synth_cells,45113
-pdi_slice,timed_endpoints,37665
-pdi_slice,wire_length_um,287257
+pdi_slice,power_mw,33.7189
+pdi_slice,setup_slack_ns,0.00356
+pdi_slice,synth_cells,43454
+pdi_slice,timed_endpoints,34125
+pdi_slice,wire_length_um,273097
 pdi_top,bench_latency_max_cycles,24
 pdi_top,bench_latency_spread_cycles,0
 pdi_top,bench_prims_per_kcycle,1000
