@@ -205,7 +205,7 @@ each 256x128 macro and 0.8 mW for each 64x28 macro. The static drop limit of
 3% is split as 0.5% inside a slice, which feeds from its own M6 pins, and 2.5%
 in the top, which is fed from bump areas on M9 about 40 um apart for each rail
 (61 for VDD and 76 for VSS on this outline). The slice drops 0.38% at most,
-at the east tag macro (``signoff-slice-14``), and the top 1.42% (VDD)
+at the east tag macro (``signoff-slice-18``), and the top 1.42% (VDD)
 and 1.60% (VSS) (``signoff-top-8``).
 
 Cell counts
@@ -214,10 +214,9 @@ Cell counts
 ============= ============ ============== ========================================
 level         estimate     this pass      reason
 ============= ============ ============== ========================================
-``pdi_slice`` 26,000       43,991 synth,  three dequantize lanes (about 6,100 cells
-                           40,562 routed  each) and about 9,000 hold buffers on the
-                           without        chains; the routed count leaves out
-                           buffers        buffers and ties, as sign-off counts
+``pdi_slice`` 26,000       43,454 synth,  three dequantize lanes (about 6,100 cells
+                           54,131 placed  each) and about 9,000 hold buffers on the
+                           and routed     chains (``signoff-slice-18``)
 ``pdi_top``   16,000       19,223 synth,  the crossbars of an 832-bit return bus,
                            41,344 placed  about 9,000 hold buffers after the tree,
                                           3,489 cells of the first ECO, 956 of
@@ -231,16 +230,20 @@ Open items
 Each item stands in signoff/pending with its figure and run.
 
 - The RTL that is handed off has six primitive buffers per slice, redirect
-  queues of twelve records and ``fab_rst_n`` as the AHB slave's HRESETn
-  (runs/thirteenth_pass.rst). The slice is signed off on it
-  (``signoff-slice-16``, on ``slice-eco-10``: setup +8.8 ps, hold
-  +9.1 ps), at 55.76% placed utilization against 54%. The top is laid out
-  on it only to placement (``top-trial-6``), so its views are not yet part
+  queues of twelve records, request queues of four, the return crossbar's
+  choice of the slice with the most primitives waiting and its second round,
+  and ``fab_rst_n`` as the AHB slave's HRESETn (runs/thirteenth_pass.rst,
+  runs/fourteenth_pass.rst). The slice is laid out on it (``slice-route-12``
+  and its ECO ``slice-eco-12``) and signed off on it (``signoff-slice-18``:
+  setup +3.6 ps, hold +4.0 ps), at 53.65% placed utilization. The top is laid out on
+  it only to global route (``top-route-11``), so its views are not yet part
   of the hand-off; the top's figures below are of the RTL before
   (``25afd06``), on the slice of the first split (``signoff-slice-12``, on
   ``slice-eco-7``).
-- Throughput with random slices is 997 primitives per 1000 cycles in the
-  bench (992 to 1001 over seeds 7 to 18), against 1000.
+- Throughput with random slices is 1000 primitives per 1000 cycles in the
+  bench (30,001 primitives in 30,000 cycles, ``bench-8``). The descriptor
+  port still idles in up to 5 cycles of 26,000 on some seeds, when all four
+  vertex slices are full at once.
 - Top (``signoff-top-8``, on ``top-eco-17``, the touch-up ECO of variant
   ``eco3``): setup (+17.0 ps), hold (+4.0 ps), capacitance, the port
   buffers, the clock pins, port register skew and drop pass. 14 pins are
