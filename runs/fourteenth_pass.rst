@@ -126,8 +126,9 @@ and ``make bench`` passes 12 of 12 with 30,001 primitives, figure 1000
 Top to global route on the new slice (top-route-11)
 ---------------------------------------------------
 
-``make -f flow/pdi_top/Makefile grt NUM_CORES=8`` on the views of the slice
-laid out in this pass. The placement reads -4.6 ps in the project's report,
+``make -f flow/pdi_top/Makefile grt NUM_CORES=8`` on the views of
+``slice-eco-11``, the first ECO of the slice laid out in this pass. The
+placement reads -4.6 ps in the project's report,
 as in ``top-trial-9``. The global route has 11,072 of overflow (8,725 in
 ``top-route-10``), and the flow's estimate after its repair is far from
 closed::

@@ -209,7 +209,7 @@ The test command, run by CI on every landing:
 
     make ci
 
-It takes about 40 minutes on 15 cores. It runs the model's tests, the bench
+It takes about 50 minutes on 15 cores. It runs the model's tests, the bench
 data check, the lane's unit test, the sign-off of lock, design description,
 bench and coverage on both levels, the mutant check, the slice flow through
 global placement with its checks, the early sign-off of both levels and the
