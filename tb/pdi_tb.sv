@@ -2164,7 +2164,7 @@ module pdi_tb;
 
   // One access with one reset landing at offset ns from its address phase, or released at
   // offset ns before it; the access must end once, or with ERROR, and never run twice.
-  task automatic sweep_iteration(bit core_kind, bit release_phase, int offset, int op, int iteration);
+  task automatic sweep_iteration(bit core_kind, bit release_phase, real offset, int op, int iteration);
     logic [31:0] value = $urandom();
     logic [31:0] earlier = '0;
     logic [31:0] now;
@@ -2214,7 +2214,7 @@ module pdi_tb;
       end
     endcase
     write = op <= 2;
-    what = $sformatf("%s reset %s at %0d ns, %s %s", core_kind ? "core" : "fabric",
+    what = $sformatf("%s reset %s at %0.2f ns, %s %s", core_kind ? "core" : "fabric",
                      release_phase ? "released" : "asserted", offset, write ? "write to" : "read of", reg_name(address));
 
     // access and reset
@@ -2344,6 +2344,29 @@ module pdi_tb;
 
   // run: reset_min
 
+  // A core reset whose first synchronized edge meets the cycle in which a commit starts must
+  // neither commit nor write the reset staging registers into entry 0. The sweep above steps
+  // in whole nanoseconds and misses that cycle.
+  task automatic run_reset_commit();
+    int iteration = 0;
+
+    start_run();
+    for (int n = 0; n <= 16; n++) begin
+      logic [255:0] descriptor;
+      for (int w = 0; w < 8; w++) descriptor[32 * w +: 32] = $urandom();
+      commit_descriptor(n == 16 ? 8'h00 : 8'h80 + 8'(n), descriptor);
+      for (int w = 0; w < 8; w++) sweep_stage[w] = descriptor[32 * w +: 32];
+      sweep_mesh = n == 16 ? 8'h00 : 8'h80 + 8'(n);
+    end
+    err_model = '0;
+
+    for (real offset = 0.0; offset <= 8.0; offset += 0.25) begin
+      sweep_iteration(1'b1, 1'b0, offset, 2, iteration);
+      iteration++;
+    end
+    reg_expect(REG_ID, ID_VALUE);
+  endtask
+
   task automatic run_reset_min();
     real core_delay [4] = '{0.0, 0.0, 25.1, 0.0};
     real fab_delay [4] = '{0.0, 10.3, 0.0, 39.7};
@@ -2441,6 +2464,7 @@ module pdi_tb;
       "reset_fab": run_reset_fab();
       "reset_fab_edges": run_reset_fab_edges();
       "reset_sweep": run_reset_sweep();
+      "reset_commit": run_reset_commit();
       "reset_min": run_reset_min();
       default: fail($sformatf("unknown run %s", name));
     endcase
@@ -2458,6 +2482,7 @@ module pdi_tb;
     case (test_name)
       "workload": watchdog_ns = 120000.0;
       "reset_sweep": watchdog_ns = 150000.0;
+      "reset_commit": watchdog_ns = 150000.0;
       default: watchdog_ns = 60000.0;
     endcase
     fork

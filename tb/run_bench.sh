@@ -15,6 +15,7 @@ RUNS=(
   "+test=reset_core"
   "+test=reset_fab,reset_fab_edges"
   "+test=reset_sweep"
+  "+test=reset_commit"
   "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"
 )
 
