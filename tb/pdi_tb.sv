@@ -2482,7 +2482,7 @@ module pdi_tb;
     case (test_name)
       "workload": watchdog_ns = 120000.0;
       "reset_sweep": watchdog_ns = 150000.0;
-      "reset_commit": watchdog_ns = 150000.0;
+      "reset_core,reset_commit": watchdog_ns = 150000.0;
       default: watchdog_ns = 60000.0;
     endcase
     fork

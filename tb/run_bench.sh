@@ -12,10 +12,9 @@ RUNS=(
   "+test=errors"
   "+test=normals"
   "+test=registers"
-  "+test=reset_core"
+  "+test=reset_core,reset_commit"
   "+test=reset_fab,reset_fab_edges"
   "+test=reset_sweep"
-  "+test=reset_commit"
   "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"
 )
 
