@@ -200,6 +200,12 @@ mutants-5           both        RTL mutants    --        --         --       -- 
 slice-eco-12        pdi_slice   ECO, routed    +3.6      0.0        --       --      0     --         fourteenth_pass.rst
 own-checks-13       pdi_slice   utilization    --        --         --       --      --    --         fourteenth_pass.rst
 signoff-slice-18    pdi_slice   sign-off       +3.6      0.0        +4.0     --      0     7,218      fourteenth_pass.rst
+function-4          pdi_top     RTL sign-off   --        --         --       --      --    --         fifteenth_pass.rst
+function-5          both        RTL sign-off   --        --         --       --      --    --         fifteenth_pass.rst
+mutants-6           both        RTL mutants    --        --         --       --      --    --         fifteenth_pass.rst
+top-route-12        pdi_top     routed         -784.8    -35,000    --       13,492  0     --         fifteenth_pass.rst
+own-checks-14       pdi_top     netlist checks --        --         --       --      --    --         fifteenth_pass.rst
+top-eco-20          pdi_top     ECO, routed    -808.3    -37,152    --       --      0     --         fifteenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

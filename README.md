@@ -38,9 +38,10 @@ the AHB slave's HRESETn, and times every gated register and the `scan_en`
 tree in shift (runs/thirteenth_pass.rst, runs/fourteenth_pass.rst). With
 random slices the bench measures 1000 primitives per 1000 cycles. This RTL
 is laid out only in part: the slice is routed (`slice-route-12`) and taken
-through its ECO (`slice-eco-12`), and signed off on it: `signoff-slice-18` ends SIGNOFF PASS. The top is laid out
-on it to global route only (`top-route-11`, 11,072 of overflow, -1,106.2 ps
-in the flow's estimate at the AHB crossing). The top's figures in the table
+through its ECO (`slice-eco-12`), and signed off on it: `signoff-slice-18` ends SIGNOFF PASS. The top is routed
+on it and taken through its first ECO stage (`top-eco-20`, 0 violations,
+-808.3 ps in the flow's final report, on long routed wires in the bend and
+the spine), without its later ECO stages or sign-off. The top's figures in the table
 are those of the design before these repairs, whose RTL is that of commit
 `25afd06`: the top routed on the slice before it and taken through its three
 ECO stages (`signoff-top-8`: setup +17.0 ps, hold +4.0 ps, DRC, LVS,
@@ -59,7 +60,7 @@ commit's RTL; the top's are of the design before the repairs (RTL of
 |---|---|---|---|
 | throughput, blocks resident, random slices | >= 1000 primitives per 1000 cycles | 1000: 30,001 primitives in 30,000 cycles (29,991 to 30,001 on seeds 1 to 8, `bench-5`; 838 to 856 before the repairs, `bench-2`) | bench `workload` (`bench-8`) |
 | latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`bench-8`) |
-| latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs | `make check-latency` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
+| latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs, on this RTL | `make check-latency` on `slice-eco-12` in `top-route-12` (own-checks-14) |
 | slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-18` |
 | top outline | <= 190,000 um2, outer edges 1.8 to 2.2 | 615.60 x 298.94 um, 184,030 um2 bounding box, 2.06 to 1 | `signoff-top-8` (floorplan of `top-route-8`) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS on this RTL, 29 checks pass (`signoff-slice-17` on `slice-eco-11` failed clock pin slew, the port buffer of `test_mode` and `record`) | `signoff-slice-18` on `slice-eco-12` |
@@ -78,13 +79,13 @@ commit's RTL; the top's are of the design before the repairs (RTL of
 | flat timing, both levels | >= 0 | setup +17.0 ps, hold +3.0 ps; 3,489 of 65,607 setup endpoints cross a slice boundary, none failing | `make check-flat-timing` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | slice port budgets, four contexts | 700 ps late, 0 ps early, outside the slice (550 ps late until `f0d9f63`) | not measured on the new split; against the first: slice 3's `miss_valid` at 670.4 ps late, slice 1's `ret_req_valid` at -59.0 ps early at FF | `make check-port-budgets` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | static drop, top | <= 2.5% | 1.42% (VDD), 1.60% (VSS); 4.00% in the first full pass | `signoff-top-8` |
-| SLVT share | <= 32% per level | slice 1.5%, top 0.4% | `make check-slvt` on `slice-eco-7`, `top-eco-17` (own-checks-8) |
+| SLVT share | <= 32% per level | slice 2.4%, top 1.3% on this RTL | `make check-slvt` on `slice-eco-12`, `top-route-12` (own-checks-14) |
 | slice utilization | 54% | 53.65% placed, 59.09% routed (55.76% and 61.62% with decoded normals in the buffers, `slice-route-11`) | `make check-utilization` on `slice-route-12` and its ECO `slice-eco-12` (own-checks-13, utilization alone) |
-| channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-eco-17` (own-checks-8) |
-| scan shift through every chain | all chains | 12 chains pass | `make check-scan` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
-| no unknown control output after reset | none | none, on the RTL and on the routed netlists | `make check-reset-x` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
+| channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-route-12` (own-checks-14) |
+| scan shift through every chain | all chains | 12 chains pass on this RTL | `make check-scan` on `slice-eco-12` in `top-route-12` (own-checks-14) |
+| no unknown control output after reset | none | none, on this RTL and on its routed netlists | `make check-reset-x` on `slice-eco-12` in `top-route-12` (own-checks-14) |
 | line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-17` (slice) and `function-3` (top), on this RTL |
-| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 30 and 16, slice 30 and 19 | `mutants-5` (`make mutants` on this RTL) |
+| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 30 and 17, slice 30 and 19 | `mutants-6` (`make mutants` on this RTL) |
 | slice cells (estimate) | about 26,000 | 43,454 synthesized (45,113 on the RTL before) | `signoff-slice-18` |
 | top cells (estimate) | about 16,000 | 19,223 synthesized, 41,344 placed with the tree, hold and ECO buffers (36,608 before the ECOs, `signoff-top-4`) | `signoff-top-8` |
 
@@ -105,9 +106,10 @@ primitives waiting and gives a port left over to another slice in the same
 cycle, `fab_rst_n` as the AHB slave's HRESETn, and shift constraints that
 time every gated register and the `scan_en` tree. On it the slice is routed
 (`slice-route-12`, 0 violations) and taken through its ECO (`slice-eco-12`),
-and signed off (`signoff-slice-18`, SIGNOFF PASS). The top is placed (`top-trial-9`, -3.0 ps with ideal
-clocks) and globally routed (`top-route-11`) on the slice's views, and has no
-detailed route, ECO or sign-off on this RTL. The top's ECO scripts
+and signed off (`signoff-slice-18`, SIGNOFF PASS). The top is routed on the
+slice's views (`top-route-12`, 0 violations, -784.8 ps) and taken through its
+first ECO stage (`top-eco-20`, 0 violations, -808.3 ps), and has no touch-up
+ECO or sign-off on this RTL. The top's ECO scripts
 (flow/pdi_top/eco_*.tcl) are the stages that `make signoff` runs after the
 top's route, on this RTL as on the one before.
 
@@ -132,10 +134,17 @@ their own with the commands unchanged), and the touch-up ECO `top-eco-17`.
 Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
 
-- The top on this RTL (`top-route-11`, runs/fourteenth_pass.rst): global
-  route with 11,072 of overflow and the flow's estimate at -1,106.2 ps on
-  the AHB crossing into the control registers and -213.7 ps on the command
-  bus to slice 0. The bench releases `fab_rst_n` at any point of the cycle
+- The top on this RTL (`top-route-12` and `top-eco-20`,
+  runs/fifteenth_pass.rst): routed to 0 violations at 12 threads, with the
+  flow's final report at -784.8 ps (281 setup endpoints, 383 slew pins)
+  after the route and -808.3 ps (192 endpoints, 236 slew pins) after the
+  first ECO stage. The worst paths, the AHB crossing into the control
+  registers and the redirect stage's fill flag into the command data, lose
+  400 to 600 ps each in single wires that the congested bend and spine
+  (13,492 of global-route overflow) make longer than their placement
+  estimate, so the first ECO's repair does not hold once the whole top is
+  routed again. The second and touch-up ECO stages and the top's sign-off
+  have not been run on this RTL. The bench releases `fab_rst_n` at any point of the cycle
   in its reset sweep and minimum-length runs, which the interface now
   forbids; zero-delay RTL does not tell the difference, a timed netlist
   would.
@@ -187,12 +196,10 @@ cause in [runs/](runs/runs.rst):
   (runs/slice_synth_lanes.rst).
 - The locked limits give 52,000 and 32,000 cells as the planned sizes, twice
   the requirements' 26,000 and 16,000.
-- Mutant survivors on this RTL (`mutants-5`): top 94, 100, 102 and 110,
-  slice 90. 100, 102, 110 and 90 are of the kinds that earlier draws left,
-  none of them observable at the ports (runs/mutants_second.rst,
-  runs/slice_fourth.rst). 94 holds the reset of redirect queue 0 off in the
-  logic of the control registers' busy flag, and has no test that catches it
-  yet. The survivors of `mutants-3` in the return crossbar's error class and
+- Mutant survivors on this RTL (`mutants-6`): top 100, 102 and 110,
+  slice 90, of the kinds that earlier draws left, none of them observable at
+  the ports (runs/mutants_second.rst, runs/slice_fourth.rst). Mutant 94 of
+  `mutants-5` is caught by the bench run `reset_commit`. The survivors of `mutants-3` in the return crossbar's error class and
   the buffer release were not drawn again, and have no test either
   (runs/thirteenth_pass.rst).
 - Release 1.0 is not made: `signoff run --release` needs every item closed.
