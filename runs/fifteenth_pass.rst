@@ -112,6 +112,13 @@ from their placement, and the routed nets came out longer (the next stage
 lists ``table_rdata[156]`` at 603.7 um for 208.6 um between its pins), so
 the ECO's timing does not hold once the whole top is routed again.
 
+The routed top of ``top-eco-20`` and its global-route congestion, drawn by
+scripts/layout_pictures.tcl (the long leg stands upright, the bend at the
+bottom left) are doc/images/pdi_top_eco20_routed.png and
+doc/images/pdi_top_eco20_congestion.png. The congestion is highest in the
+spine just east of the inner corner, over the full height of the spine, and
+in the bend under slice 1, as in ``top-route-11``.
+
 The second ECO stage (variant ``eco2``) was in its detailed route when this
 record was written. The touch-up stage, the top's sign-off, flat timing and
 the port budgets were not run on this RTL.
