@@ -236,8 +236,8 @@ Each item stands in signoff/pending with its figure and run.
   runs/fourteenth_pass.rst). The slice is laid out on it (``slice-route-12``
   and its ECO ``slice-eco-12``) and signed off on it (``signoff-slice-18``:
   setup +3.6 ps, hold +4.0 ps), at 53.65% placed utilization. The top is routed on
-  it and taken through its first ECO stage only (``top-eco-20``, -808.3 ps in
-  the flow's final report), so its views are not yet part of the hand-off; the top's figures below are of the RTL before
+  it and taken through its first two ECO stages only (``top-eco-21``,
+  -130.6 ps in the flow's final report), so its views are not yet part of the hand-off; the top's figures below are of the RTL before
   (``25afd06``), on the slice of the first split (``signoff-slice-12``, on
   ``slice-eco-7``).
 - Throughput with random slices is 1000 primitives per 1000 cycles in the

@@ -119,6 +119,33 @@ doc/images/pdi_top_eco20_congestion.png. The congestion is highest in the
 spine just east of the inner corner, over the full height of the spine, and
 in the bend under slice 1, as in ``top-route-11``.
 
-The second ECO stage (variant ``eco2``) was in its detailed route when this
-record was written. The touch-up stage, the top's sign-off, flat timing and
+Second ECO stage (top-eco-21)
+-----------------------------
+
+The same make command went on with the variant ``eco2`` on ``top-eco-20``'s
+routed database and extraction. It listed 77 nets routed more than twice
+their span, buffered the detoured ones at their drivers and repaired again::
+
+    before the edits        156 slew and 0 capacitance violations
+    after design repair      63 slew
+    after timing repair      54 slew; setup +8.9 ps, hold +10.0 ps (estimate)
+    321 cells added, 116 resized; wires of 57,143 nets taken up for the detailed route
+
+The detailed route took 75 minutes in seven passes (19,460, 2,123, 1,526,
+67, 8, 8, 0 violations). The flow's final report of the variant ``eco2``::
+
+    wns max -130.64      tns max -648.24
+    setup violation count 15      hold violation count 1
+    max slew violation count 80   max cap violation count 0
+
+      u_resets/u_core_sync/rst_out_n -> u_l2_port/beat_done[1]   -130.6
+      u_ahb_slave/wdata_hold[2] -> u_csr/err[3]                   -25.2  (AHB crossing)
+
+The worst path is the synchronized core reset on its way from the bend to
+the L2 port at the short leg's end, where a BUFx16f drives a wire with
+330.6 ps of delay and 993 ps of slew at its far buffer. This is a net over
+the slew limit of the kind that the touch-up stage buffers at its driver.
+The figures are those of the flow's own extraction, not of sign-off.
+
+The touch-up stage (variant ``eco3``), the top's sign-off, flat timing and
 the port budgets were not run on this RTL.

@@ -206,6 +206,7 @@ mutants-6           both        RTL mutants    --        --         --       -- 
 top-route-12        pdi_top     routed         -784.8    -35,000    --       13,492  0     --         fifteenth_pass.rst
 own-checks-14       pdi_top     netlist checks --        --         --       --      --    --         fifteenth_pass.rst
 top-eco-20          pdi_top     ECO, routed    -808.3    -37,152    --       --      0     --         fifteenth_pass.rst
+top-eco-21          pdi_top     ECO, routed    -130.6    -648       --       --      0     --         fifteenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

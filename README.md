@@ -39,9 +39,9 @@ tree in shift (runs/thirteenth_pass.rst, runs/fourteenth_pass.rst). With
 random slices the bench measures 1000 primitives per 1000 cycles. This RTL
 is laid out only in part: the slice is routed (`slice-route-12`) and taken
 through its ECO (`slice-eco-12`), and signed off on it: `signoff-slice-18` ends SIGNOFF PASS. The top is routed
-on it and taken through its first ECO stage (`top-eco-20`, 0 violations,
--808.3 ps in the flow's final report, on long routed wires in the bend and
-the spine), without its later ECO stages or sign-off. The top's figures in the table
+on it and taken through its first two ECO stages (`top-eco-21`, 0 violations,
+-130.6 ps on 15 endpoints in the flow's final report, on long routed wires
+in the bend and the spine), without its touch-up stage or sign-off. The top's figures in the table
 are those of the design before these repairs, whose RTL is that of commit
 `25afd06`: the top routed on the slice before it and taken through its three
 ECO stages (`signoff-top-8`: setup +17.0 ps, hold +4.0 ps, DRC, LVS,
@@ -108,8 +108,8 @@ time every gated register and the `scan_en` tree. On it the slice is routed
 (`slice-route-12`, 0 violations) and taken through its ECO (`slice-eco-12`),
 and signed off (`signoff-slice-18`, SIGNOFF PASS). The top is routed on the
 slice's views (`top-route-12`, 0 violations, -784.8 ps) and taken through its
-first ECO stage (`top-eco-20`, 0 violations, -808.3 ps), and has no touch-up
-ECO or sign-off on this RTL. The top's ECO scripts
+first two ECO stages (`top-eco-20`, -808.3 ps, and `top-eco-21`, -130.6 ps,
+both with 0 violations), and has no touch-up ECO or sign-off on this RTL. The top's ECO scripts
 (flow/pdi_top/eco_*.tcl) are the stages that `make signoff` runs after the
 top's route, on this RTL as on the one before.
 
@@ -134,17 +134,17 @@ their own with the commands unchanged), and the touch-up ECO `top-eco-17`.
 Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
 
-- The top on this RTL (`top-route-12` and `top-eco-20`,
+- The top on this RTL (`top-route-12`, `top-eco-20` and `top-eco-21`,
   runs/fifteenth_pass.rst): routed to 0 violations at 12 threads, with the
   flow's final report at -784.8 ps (281 setup endpoints, 383 slew pins)
-  after the route and -808.3 ps (192 endpoints, 236 slew pins) after the
-  first ECO stage. The worst paths, the AHB crossing into the control
-  registers and the redirect stage's fill flag into the command data, lose
-  400 to 600 ps each in single wires that the congested bend and spine
-  (13,492 of global-route overflow) make longer than their placement
-  estimate, so the first ECO's repair does not hold once the whole top is
-  routed again. The second and touch-up ECO stages and the top's sign-off
-  have not been run on this RTL. The bench releases `fab_rst_n` at any point of the cycle
+  after the route, -808.3 ps (192 endpoints, 236 slew pins) after the
+  first ECO stage and -130.6 ps (15 endpoints, 1 hold endpoint, 80 slew
+  pins) after the second. The worst paths lose 300 to 600 ps each in single
+  wires that the congested bend and spine (13,492 of global-route overflow)
+  make longer than their placement estimate; after the second stage the
+  worst is the synchronized core reset on its way to the L2 port at the
+  short leg's end. The touch-up ECO stage and the top's sign-off have not
+  been run on this RTL. The bench releases `fab_rst_n` at any point of the cycle
   in its reset sweep and minimum-length runs, which the interface now
   forbids; zero-delay RTL does not tell the difference, a timed netlist
   would.
