@@ -46,7 +46,7 @@ PHYS_SESSION_DIRS = $(addprefix $(PHYS_FLAT)/,$(PHYS_SESSIONS))
 .PHONY: phys-placed-views phys-checks phys-sessions \
 	check-flat-timing check-flat-timing-selftest check-port-budgets check-port-budgets-selftest \
 	check-slvt check-slvt-selftest check-utilization check-utilization-selftest \
-	check-channels check-channels-selftest
+	check-channels check-channels-selftest check-exception-paths check-exception-paths-selftest
 
 # Placed stand-ins for the sign-off views
 PHYS_SLICE_VIEW_ODB ?= $(SLICE_RESULTS)/4_cts.odb
@@ -111,6 +111,33 @@ check-utilization:
 check-channels:
 	@bash $(PHYS_SCRIPTS)/check_channels.sh $(PHYS_CHANNELS_ODB) $(PHYS_WORK)/channels/check_floorplan_top.log \
 	  $(PHYS_CHANNEL_LIMIT)
+
+# The top's shift-mode bounds on the test controls, each counted in a
+# session of its own (sign-off's count of the paths under an exception is
+# taken after other searches; see scripts/phys/check_exception_paths.tcl)
+PHYS_EXC_THROUGH = scan_en test_mode
+PHYS_EXC_LIBS = $(PHYS_LIBS_slow) build/pdi_slice/abstract/pdi_slice_slow.lib
+phys_exception_paths = status=0; mkdir -p $(PHYS_WORK); \
+	for pair in "core_clk fab_clk" "fab_clk core_clk"; do \
+	  set -- $$pair; log=$(PHYS_WORK)/exception_paths_$(2)_$$1.log; \
+	  EXC_ODB=$(PHYS_TOP_OUT)/layout/final.odb EXC_LIBS="$(PHYS_EXC_LIBS)" EXC_SDC=$(PHYS_SDC_shift) \
+	    EXC_FROM=$$1 EXC_TO=$$2 EXC_THROUGH="$(1)" \
+	    $(PHYS_OPENROAD) $(PHYS_SCRIPTS)/check_exception_paths.tcl > $$log 2>&1; \
+	  grep -E "^(PASS|FAIL) check-exception-paths" $$log || echo "FAIL check-exception-paths: no verdict in $$log"; \
+	  grep -q "^PASS check-exception-paths" $$log || status=1; \
+	done
+check-exception-paths:
+	@$(call phys_exception_paths,$(PHYS_EXC_THROUGH),check); exit $$status
+
+# The self-test bounds a port that reaches neither clock's registers from
+# the other clock, and passes only when both searches fail.
+check-exception-paths-selftest:
+	@$(call phys_exception_paths,fab_rst_n,selftest); \
+	if [ $$status -eq 1 ] && ! grep -q "^PASS" $(PHYS_WORK)/exception_paths_selftest_*.log; then \
+	  echo "PASS check-exception-paths-selftest: both searches fail on fab_rst_n"; \
+	else \
+	  echo "FAIL check-exception-paths-selftest: a search passed on fab_rst_n"; exit 1; \
+	fi
 
 # Self-tests edit copies of the placed levels.
 PHYS_SELFTEST_SLICE_ODB ?= $(SLICE_RESULTS)/3_place.odb
