@@ -7,7 +7,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f flow/pdi_top/Makefile
 SLICE_RESULTS = build/pdi_slice/results/asap7/pdi_slice/base
 SLICE_FINAL = build/pdi_slice/results/asap7/pdi_slice/eco
 TOP_RESULTS = build/pdi_top/results/asap7/pdi_top/base
-TOP_FINAL = build/pdi_top/results/asap7/pdi_top/eco3
+TOP_FINAL = build/pdi_top/results/asap7/pdi_top/eco4
 
 .PHONY: ci model-test cases-check unit bench function mutants slice-ci \
 	early early-slice early-top floorplan-check slice top views clean \
@@ -73,7 +73,7 @@ top:
 # Both levels from RTL to GDS, the sign-off command on each, then the
 # project's own checks. Every step runs, and any failure fails the target.
 OWN_CHECKS = check-scan check-reset-x check-latency check-flat-timing check-port-budgets \
-	check-slvt check-utilization check-channels
+	check-slvt check-utilization check-channels check-exception-paths
 
 signoff:
 	status=0; \
@@ -87,7 +87,7 @@ signoff-slice:
 	signoff run signoff/pdi_slice.toml -j $(JOBS) --out build/signoff/pdi_slice
 
 signoff-top:
-	$(TOP_FLOW) eco3 NUM_CORES=$(JOBS)
+	$(TOP_FLOW) eco4 NUM_CORES=$(JOBS)
 	signoff run signoff/pdi_top.toml -j $(JOBS) --out build/signoff/pdi_top
 
 own-checks:

@@ -3,9 +3,10 @@ design = "designs/pdi_top.json"
 patience = 4
 
 # The flow variant: base, eco for the database after the full-route ECO,
-# eco2 and eco3 for the databases after the last two ECOs
+# eco2 and eco3 for the databases after the next two ECOs, eco4 for the
+# database after the clock ECO
 [vars]
-variant = "eco3"
+variant = "eco4"
 
 [files]
 synth = "build/pdi_top/results/asap7/pdi_top/base/1_2_yosys.v"

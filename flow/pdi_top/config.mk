@@ -168,6 +168,14 @@ export TOUCHUP_GUIDE_NEW = 0
 export TOUCHUP_SETUP_MARGIN = 10
 export TOUCHUP_HOLD_MARGIN = 10
 export TOUCHUP_FAR_HOLD = 25
+# The clock ECO (variant eco4) feeds the two branches to the L2 port's
+# leaves from earlier taps of the register tree, chosen on top-eco-21 in
+# fresh single-corner sessions (runs/sixteenth_pass.rst): wire19903 (leaves
+# 64 and 65, +123.0 ps at SS) from clkbuf_1_0_0, and wire19906 (leaves 60
+# to 63, +47.3 ps) from clkbuf_1_1_0.
+export CLOCK_ECO_TAPS = wire19903 clknet_1_0_0_core_clk_regs wire19906 clknet_1_1_0_core_clk_regs
+export CLOCK_ECO_SETUP_MARGIN = 10
+export CLOCK_ECO_HOLD_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
