@@ -7,7 +7,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f flow/pdi_top/Makefile
 SLICE_RESULTS = build/pdi_slice/results/asap7/pdi_slice/base
 SLICE_FINAL = build/pdi_slice/results/asap7/pdi_slice/eco
 TOP_RESULTS = build/pdi_top/results/asap7/pdi_top/base
-TOP_FINAL = build/pdi_top/results/asap7/pdi_top/eco4
+TOP_FINAL = build/pdi_top/results/asap7/pdi_top/eco5
 
 .PHONY: ci model-test cases-check unit bench function mutants slice-ci \
 	early early-slice early-top floorplan-check slice top views clean \
@@ -87,7 +87,7 @@ signoff-slice:
 	signoff run signoff/pdi_slice.toml -j $(JOBS) --out build/signoff/pdi_slice
 
 signoff-top:
-	$(TOP_FLOW) eco4 NUM_CORES=$(JOBS)
+	$(TOP_FLOW) eco5 NUM_CORES=$(JOBS)
 	signoff run signoff/pdi_top.toml -j $(JOBS) --out build/signoff/pdi_top
 
 own-checks:

@@ -18,7 +18,7 @@ stamp() {
 final_stage() {
   case $1 in
     pdi_slice) echo eco ;;
-    pdi_top) echo eco4 ;;
+    pdi_top) echo eco5 ;;
     *) echo "handoff_manifest: no final stage for $1" >&2; exit 1 ;;
   esac
 }

@@ -3,10 +3,10 @@ design = "designs/pdi_top.json"
 patience = 4
 
 # The flow variant: base, eco for the database after the full-route ECO,
-# eco2 and eco3 for the databases after the next two ECOs, eco4 for the
-# database after the clock ECO
+# eco2 and eco3 for the databases after the next two ECOs, eco4 after the
+# clock ECO and eco5 after the repair on its extraction
 [vars]
-variant = "eco4"
+variant = "eco5"
 
 [files]
 synth = "build/pdi_top/results/asap7/pdi_top/base/1_2_yosys.v"

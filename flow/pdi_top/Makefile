@@ -1,7 +1,7 @@
 # pdi_top implementation, from the project root:
 #   make -f flow/pdi_top/Makefile place
 # Targets: views synth floorplan place report congestion check check-selftest
-#          cts grt route finish eco eco2 eco3 eco4 clock-pins views-handoff pictures clean
+#          cts grt route finish eco eco2 eco3 eco4 eco5 clock-pins views-handoff pictures clean
 # A stage runs again when the content of its inputs changes.
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -45,7 +45,7 @@ PLACE_SETTINGS = $(call settings,SLEW_MARGIN|CAP_MARGIN|PLACE_.*|POST_GLOBAL_PLA
 CTS_SETTINGS = $(call settings,SLEW_MARGIN|CAP_MARGIN|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|CTS_.*|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|TOP_SDC)
 
 .PHONY: views synth floorplan place report congestion check check-selftest cts grt route finish \
-	eco eco-run eco2 eco2-run eco3 eco3-run eco4 eco4-run clock-pins views-handoff pictures clean
+	eco eco-run eco2 eco2-run eco3 eco3-run eco4 eco4-run eco5 eco5-run clock-pins views-handoff pictures clean
 
 views:
 	@if [ "$(SLICE_VIEWS)" = "$(WORK)/provisional" ]; then \
@@ -178,11 +178,11 @@ eco3-run:
 	@$(ORFS) FLOW_VARIANT=eco3 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-finish do-gds
 
-# Clock ECO on the routed top of the variant eco3: a branch of the register
-# tree whose port registers are clocked late is fed from an earlier point
-# of the tree, with repair of the paths whose clock moved; the changed nets
-# are routed again and every other net keeps its wires; then the flow's
-# detailed route, final report and GDS again in the variant eco4
+# Clock ECO on the routed top of the variant eco3: the branches of the
+# register tree whose port registers are clocked late are fed from earlier
+# points of the tree; the changed nets are routed again and every other net
+# keeps its wires; then the flow's detailed route, final report and GDS
+# again in the variant eco4
 ECO4_RESULTS := $(WORK)/results/asap7/pdi_top/eco4
 ECO4_SETTINGS = $(call settings,CLOCK_ECO_.*|FASTROUTE_TCL|GLOBAL_ROUTE_ARGS|DETAILED_ROUTE_.*|SKIP_ANTENNA_.*|FILL_CELLS|PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS)
 eco4: eco3
@@ -199,11 +199,31 @@ eco4-run:
 	@$(ORFS) FLOW_VARIANT=eco4 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-finish do-gds
 
+# Repair on the routed top of the variant eco4, on its extraction, by the
+# same script with no taps: design rules, setup, then hold in func and
+# shift; the changed nets are routed again and every other net keeps its
+# wires; then the flow's detailed route, final report and GDS again in the
+# variant eco5
+ECO5_RESULTS := $(WORK)/results/asap7/pdi_top/eco5
+eco5: eco4
+	@$(STAGE) eco5 $(ECO5_RESULTS)/6_final.gds \
+	  $(STAMPS)/eco4 $(TOP)/eco_clock.tcl $(TOP)/eco_procs.tcl $(TOP)/fastroute.tcl $(TOP)/final_report.tcl \
+	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(ECO4_SETTINGS) -- \
+	  $(MAKE) --no-print-directory -f $(TOP)/Makefile eco5-run
+
+eco5-run:
+	@mkdir -p $(ECO5_RESULTS)
+	@$(ORFS) FLOW_VARIANT=eco5 run ECO_ODB=$(ECO4_RESULTS)/6_final.odb ECO_SPEF=$(ECO4_RESULTS)/6_final.spef \
+	  ECO_SDC=$(ROOT)/sdc/pdi_top.sdc ECO_SHIFT_SDC=$(ROOT)/sdc/pdi_top_shift.sdc ECO_RESULTS=$(ECO5_RESULTS) \
+	  CLOCK_ECO_TAPS= CLOCK_ECO_REPAIR=1 RUN_SCRIPT=$(TOP)/eco_clock.tcl RUN_LOG_NAME_STEM=eco_repair
+	@$(ORFS) FLOW_VARIANT=eco5 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-finish do-gds
+
 # Clock slew and arrival at the slices' clock pins, each corner alone
-clock-pins: eco4
+clock-pins: eco5
 	@rm -f $(WORK)/clock_pins.txt
 	@for corner in slow typical fast; do \
-	  $(RUN) CORNERS=$$corner REPORT_ODB=$(ECO4_RESULTS)/6_final.odb REPORT_SPEF=$(ECO4_RESULTS)/6_final.spef \
+	  $(RUN) CORNERS=$$corner REPORT_ODB=$(ECO5_RESULTS)/6_final.odb REPORT_SPEF=$(ECO5_RESULTS)/6_final.spef \
 	    REPORT_FILE=$(WORK)/clock_pins.txt RUN_SCRIPT=$(TOP)/report_clock_pins.tcl \
 	    RUN_LOG_NAME_STEM=clock_pins_$$corner || exit 1; \
 	done
@@ -211,24 +231,24 @@ clock-pins: eco4
 
 # Hand-off views of the routed top after its last ECO: timing views one session a corner, from
 # the extracted parasitics, and the abstract LEF
-views-handoff: eco4
+views-handoff: eco5
 	@mkdir -p $(WORK)/abstract
 	@for corner in slow typical fast; do \
 	  $(RUN) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
-	    ABSTRACT_ODB=$(ECO4_RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
-	    ABSTRACT_SPEF=$(ECO4_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
+	    ABSTRACT_ODB=$(ECO5_RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
+	    ABSTRACT_SPEF=$(ECO5_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
 	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
 # Pictures of the routed top after its last ECO, with its global-route
 # congestion, drawn off screen by scripts/layout_pictures.tcl into
 # build/pictures
-pictures: eco4
+pictures: eco5
 	mkdir -p $(ROOT)/build/pictures
 	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=pictures run \
 	  RUN_SCRIPT=$(ROOT)/scripts/layout_pictures.tcl RUN_LOG_NAME_STEM=pictures \
 	  PICTURE_GUI=$(ROOT)/scripts/layout_pictures_gui.tcl \
-	  PICTURE_ODB=$(ECO4_RESULTS)/6_final.odb PICTURE_CONGESTION=1 \
+	  PICTURE_ODB=$(ECO5_RESULTS)/6_final.odb PICTURE_CONGESTION=1 \
 	  PICTURE_PREFIX=$(ROOT)/build/pictures/pdi_top
 
 clean:

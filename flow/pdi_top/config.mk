@@ -172,8 +172,11 @@ export TOUCHUP_FAR_HOLD = 25
 # leaves from earlier taps of the register tree, chosen on top-eco-21 in
 # fresh single-corner sessions (runs/sixteenth_pass.rst): wire19903 (leaves
 # 64 and 65, +123.0 ps at SS) from clkbuf_1_0_0, and wire19906 (leaves 60
-# to 63, +47.3 ps) from clkbuf_1_1_0.
+# to 63, +47.3 ps) from clkbuf_1_1_0. The repair follows in the variant
+# eco5, on eco4's extraction, with the margins of the touch-up stage.
 export CLOCK_ECO_TAPS = wire19903 clknet_1_0_0_core_clk_regs wire19906 clknet_1_1_0_core_clk_regs
+export CLOCK_ECO_REPAIR = 0
+export CLOCK_ECO_SLEW_MARGIN = 5
 export CLOCK_ECO_SETUP_MARGIN = 10
 export CLOCK_ECO_HOLD_MARGIN = 10
 

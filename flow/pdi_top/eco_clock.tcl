@@ -14,9 +14,15 @@
 # register of the clock at that corner (the procedures of the constraints'
 # helper, which the SDC sources), the worst corner of the session.
 #
+# The same script, with no taps and the repair on, repairs the routed
+# database of the clock ECO on its own extraction (variant eco5): in a
+# session with two corners the nets estimated from their placement come
+# out short, so the repair is not run in the session that moves the clock.
+#
 # Settings:
-#   CLOCK_ECO_TAPS  pairs of a branch buffer and the clock net that feeds it
-#   CLOCK_ECO_SETUP_MARGIN, CLOCK_ECO_HOLD_MARGIN  margins of the repair, in ps
+#   CLOCK_ECO_TAPS    pairs of a branch buffer and the clock net that feeds it
+#   CLOCK_ECO_REPAIR  1 to repair design rules, setup and hold
+#   CLOCK_ECO_SLEW_MARGIN, CLOCK_ECO_SETUP_MARGIN, CLOCK_ECO_HOLD_MARGIN  margins of the repair
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -80,8 +86,7 @@ proc eco_port_report {stage} {
 eco_port_report "before the edits"
 
 # Placed cells keep their sites, and the fillers go until the route is
-# done. The incremental global route starts before
-# the edits, so that it sees every net that they change.
+# done.
 remove_fillers
 set held [dict create]
 foreach inst [$block getInsts] {
@@ -112,22 +117,6 @@ proc eco_net_state {} {
 }
 set nets_before [eco_net_state]
 
-source $::env(FASTROUTE_TCL)
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match u_slice* [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set area [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-  foreach layer {M2 M3 M4 M5 M6} {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
-  }
-}
-set grt_flags [lsearch -all -inline -regexp [env_var_or_empty GLOBAL_ROUTE_ARGS] \
-  {^-(allow_congestion|verbose)$}]
-pin_access
-global_route -start_incremental {*}$grt_flags
 
 # The branches' new taps
 set stale [dict create]
@@ -155,18 +144,25 @@ eco_read_parasitics [dict keys $stale]
 eco_port_report "after the edits (this session)"
 eco_report "after the edits"
 
-# Setup, then hold in func and shift, for the paths whose clock moved
-repair_timing -setup -setup_margin $::env(CLOCK_ECO_SETUP_MARGIN) -max_buffer_percent 60
-repair_timing -hold -hold_margin $::env(CLOCK_ECO_HOLD_MARGIN) -max_buffer_percent 60
-# The shift constraints set no case analysis, so the values of func go first.
-unset_case_analysis [get_ports {scan_en test_mode}]
-read_sdc $::env(ECO_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $::env(CLOCK_ECO_HOLD_MARGIN) -max_buffer_percent 60
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-eco_report "after timing repair"
-eco_port_report "after timing repair (this session)"
+# Design rules, setup, then hold in func and shift, on the extracted
+# parasitics of the routed database, with CLOCK_ECO_REPAIR at 1
+if {$::env(CLOCK_ECO_REPAIR)} {
+  unset_case_analysis [all_inputs]
+  repair_design -slew_margin $::env(CLOCK_ECO_SLEW_MARGIN) -cap_margin $::env(CLOCK_ECO_SLEW_MARGIN)
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  repair_timing -setup -setup_margin $::env(CLOCK_ECO_SETUP_MARGIN) -max_buffer_percent 60
+  repair_timing -hold -hold_margin $::env(CLOCK_ECO_HOLD_MARGIN) -max_buffer_percent 60
+  # The shift constraints set no case analysis, so the values of func go first.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  read_sdc $::env(ECO_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $::env(CLOCK_ECO_HOLD_MARGIN) -max_buffer_percent 60
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  eco_report "after timing repair"
+  eco_port_report "after timing repair (this session)"
+}
 
 # New and resized cells to legal sites; every other cell keeps its own
 foreach inst [$block getInsts] {
@@ -178,7 +174,27 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement -verbose
-global_route -end_incremental {*}$grt_flags
+
+# Guides for every net from a global route of the whole top, after the
+# edits (the resizer stops with RSZ-0074 on a net of the L2 port when it
+# repairs inside an incremental global route); the detailed route keeps
+# the wires of every unchanged net.
+source $::env(FASTROUTE_TCL)
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_slice* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  foreach layer {M2 M3 M4 M5 M6} {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+  }
+}
+set grt_flags [lsearch -all -inline -regexp [env_var_or_empty GLOBAL_ROUTE_ARGS] \
+  {^-(allow_congestion|verbose)$}]
+pin_access
+global_route {*}$grt_flags
 
 # Wires of the changed nets are taken up: a net whose pins, cells, places
 # or masters changed, and every new net. Every other net keeps its wires.
