@@ -175,27 +175,6 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement -verbose
 
-# Guides for every net from a global route of the whole top, after the
-# edits (the resizer stops with RSZ-0074 on a net of the L2 port when it
-# repairs inside an incremental global route); the detailed route keeps
-# the wires of every unchanged net.
-source $::env(FASTROUTE_TCL)
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match u_slice* [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set area [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-  foreach layer {M2 M3 M4 M5 M6} {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
-  }
-}
-set grt_flags [lsearch -all -inline -regexp [env_var_or_empty GLOBAL_ROUTE_ARGS] \
-  {^-(allow_congestion|verbose)$}]
-pin_access
-global_route {*}$grt_flags
-
 # Wires of the changed nets are taken up: a net whose pins, cells, places
 # or masters changed, and every new net. Every other net keeps its wires.
 set nets_after [eco_net_state]
@@ -213,6 +192,27 @@ dict for {name pins} $nets_after {
     incr kept
   }
 }
+# Guides from a global route after the edits, which routes the nets
+# without wires and keeps every other net's guides (the resizer stops with
+# RSZ-0074 on a net of the L2 port when it repairs inside an incremental
+# global route); the detailed route keeps the wires of every unchanged net.
+source $::env(FASTROUTE_TCL)
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_slice* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  foreach layer {M2 M3 M4 M5 M6} {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+  }
+}
+set grt_flags [lsearch -all -inline -regexp [env_var_or_empty GLOBAL_ROUTE_ARGS] \
+  {^-(allow_congestion|verbose)$}]
+pin_access
+global_route {*}$grt_flags
+
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
