@@ -14,7 +14,7 @@ TOP_FINAL = build/pdi_top/results/asap7/pdi_top/eco5
 	signoff signoff-slice signoff-top own-checks handoff bumps pictures
 
 # Checks run on every landing
-ci: model-test cases-check unit function mutants slice-ci early floorplan-check
+ci: model-test cases-check unit formal formal-selftest function mutants slice-ci early floorplan-check
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -131,3 +131,4 @@ clean:
 
 # Project checks that the sign-off command does not make
 include $(sort $(wildcard mk/*.mk))
+include formal/formal.mk

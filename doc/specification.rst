@@ -93,13 +93,15 @@ top         request crossbar        per slice, round-robin among port heads, wit
 top         redirect queues         twelve records per slice, the oldest with a command credit
                                     offered
 top         redirect stage          round-robin among the four queues' offers, nearly full
-                                    queues first, one descriptor read a cycle (two
+                                    queues first with an open turn after each pick that passed
+                                    a queue over, one descriptor read a cycle (two
                                     ``fakeram_256x128``)
 top         command bus             one bus to all slices with a valid per slice, carrying a
                                     redirect with its descriptor or an L2 fill beat
 top         return crossbar         per port, grants of three consecutive beat cycles, the slice
-                                    with the most primitives waiting for the port first, and a
-                                    second round for ports left over
+                                    with the most primitives waiting for the port first with
+                                    an open turn after each grant that passed a slice over,
+                                    and a second round for ports left over
 top         L2 port                 round-robin over the slices' misses, responses by ID
 top         AHB slave and CDC       fabric registers near the pins, one request and acknowledge
                                     handshake with held data into the core domain
@@ -271,14 +273,25 @@ the redirect stage's order. A redirect queue that fills with records for a
 slow vertex slice stops its index slice, and since every hit port serves its
 hits in order, all four ports soon wait for that one slice and the other
 queues run dry. The redirect stage therefore takes from queues with four or
-fewer free entries first. Short request queues (four entries) help in the
-same way, because fewer hits wait at a slice that is slow to take them.
+fewer free entries first. A queue that is not crowded must still be served
+while the others stay crowded, so a pick that passes over an offer gives the
+next pick to all queues with an offer, in a round-robin order of its own. For
+example, with index slices 0 and 1 sending a steady stream to one vertex
+slice and a single hit waiting in slice 3's queue, every second pick is such
+an open turn, and slice 3 is served within four of them. In general a queue
+with an offer is passed over by at most 16 picks in a row, as "Formal proof
+of the turn arbiter" shows. A pointer shared by both kinds of pick would
+alternate between slices 0 and 1 for ever. The return crossbar's ports pass
+over a slice in the same way and take the same open turn. Short request queues (four entries) help in the same way as the
+crowded queues going first, because fewer hits wait at a slice that is slow
+to take them.
 
 With blocks resident and random slices, the redirect stage is still idle in
 a few cycles of 30,000, when all four vertex slices are full at once. The
 figure that the workload measures is therefore one primitive a cycle to
-within the primitives in flight at the two ends of its window. The README
-gives the measured figure.
+within the primitives in flight at the two ends of its window. Over 30,000
+cycles on seeds 1 to 12 it measured 29,987 to 30,003 primitives, 0.9996 to
+1.0001 a cycle, the worst on seed 8 (bench run ``bench-9``).
 
 Clocks and resets
 -----------------

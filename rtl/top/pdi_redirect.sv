@@ -1,6 +1,7 @@
 // Redirect stage and command bus. Each redirect queue offers its oldest record
 // whose vertex slice has a command credit, and a round-robin arbiter takes
-// one offer per cycle, from the nearly full queues first, reads the mesh's
+// one offer per cycle, from the nearly full queues first with an open turn
+// after each pick that passed over another queue, reads the mesh's
 // descriptor from the table, and one cycle later puts the redirect with its
 // descriptor on the command bus. Fill
 // beats own the bus in the cycle they are sent, so we do not pick in the cycle
@@ -36,7 +37,6 @@ module pdi_redirect (
   rdr_t [3:0]       head;
   logic [3:0]       eligible;
   logic [3:0]       crowded;
-  logic [3:0]       first_choice;
   logic [3:0]       grant;
   logic             pick;
   logic [7:0]       pick_mesh;
@@ -108,19 +108,18 @@ module pdi_redirect (
     );
   end
 
-  assign eligible = head_valid;
+  assign eligible = head_valid & {4{~(table_en | fill_soon_q)}};
 
   // A full queue stops its index slice, and the in-order hit ports soon all
-  // wait for that slice, so the queues that are nearly full go first.
-  assign first_choice = (|(eligible & crowded)) ? (eligible & crowded) : eligible;
-
-  // arbitration
-  pdi_rr_arbiter u_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (first_choice & {4{~(table_en | fill_soon_q)}}),
-    .advance (pick),
-    .grant   (grant)
+  // wait for that slice, so the queues that are nearly full go first. A pick
+  // that passes over another queue gives the next pick to all queues in turn.
+  pdi_turn_arbiter u_arbiter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .request   (eligible),
+    .preferred (crowded),
+    .advance   (pick),
+    .grant     (grant)
   );
 
   assign pick = |grant;

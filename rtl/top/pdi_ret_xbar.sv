@@ -89,10 +89,8 @@ module pdi_ret_xbar (
   for (genvar p = 0; p < 4; p++) begin : g_offer
     logic [3:0] request;
     logic [3:0] longest;
-    logic [3:0] candidates;
     logic [3:0] chosen;
     logic [1:0] hold;
-    logic       open_turn;
 
     for (genvar k = 0; k < 4; k++) begin : g_request
       assign request[k] = ready[k][p];
@@ -122,22 +120,13 @@ module pdi_ret_xbar (
       assign longest[k] = request[k] & ~|(request & more);
     end
 
-    assign candidates = open_turn ? request : longest;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        open_turn <= 1'b0;
-      end else if (|first_by_port[p]) begin
-        open_turn <= (request != longest) & ~open_turn;
-      end
-    end
-
-    pdi_rr_arbiter u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (candidates),
-      .advance (|first_by_port[p]),
-      .grant   (chosen)
+    pdi_turn_arbiter u_arbiter (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .request   (request),
+      .preferred (longest),
+      .advance   (|first_by_port[p]),
+      .grant     (chosen)
     );
 
     // three beat cycles per grant
