@@ -207,6 +207,12 @@ top-route-12        pdi_top     routed         -784.8    -35,000    --       13,
 own-checks-14       pdi_top     netlist checks --        --         --       --      --    --         fifteenth_pass.rst
 top-eco-20          pdi_top     ECO, routed    -808.3    -37,152    --       --      0     --         fifteenth_pass.rst
 top-eco-21          pdi_top     ECO, routed    -130.6    -648       --       --      0     --         fifteenth_pass.rst
+signoff-top-9       pdi_top     sign-off, part -130.6    -648       -1.7     --      --    --         sixteenth_pass.rst
+top-eco-22          pdi_top     ECO, routed    -17.5     -128       --       --      1     --         sixteenth_pass.rst
+top-eco-23          pdi_top     ECO, failed    --        --         --       --      --    --         sixteenth_pass.rst
+top-eco-24          pdi_top     ECO, stopped   --        --         --       --      --    --         sixteenth_pass.rst
+top-eco-25          pdi_top     ECO, lost      --        --         --       --      --    --         sixteenth_pass.rst
+signoff-top-10      pdi_top     sign-off, lost --        --         --       --      --    --         sixteenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts
