@@ -168,13 +168,14 @@ export TOUCHUP_GUIDE_NEW = 0
 export TOUCHUP_SETUP_MARGIN = 10
 export TOUCHUP_HOLD_MARGIN = 10
 export TOUCHUP_FAR_HOLD = 25
-# The clock ECO (variant eco4) feeds the two branches to the L2 port's
-# leaves from earlier taps of the register tree, chosen on top-eco-21 in
-# fresh single-corner sessions (runs/sixteenth_pass.rst): wire19903 (leaves
-# 64 and 65, +123.0 ps at SS) from clkbuf_1_0_0, and wire19906 (leaves 60
-# to 63, +47.3 ps) from clkbuf_1_1_0. The repair follows in the variant
-# eco5, on eco4's extraction, with the margins of the touch-up stage.
-export CLOCK_ECO_TAPS = wire19903 clknet_1_0_0_core_clk_regs wire19906 clknet_1_1_0_core_clk_regs
+# The clock ECO (variant eco4) feeds late branches of the register tree from
+# earlier taps. Taps name nets of one routed tree, so each layout takes its
+# own from its sign-off's port register skew, and with none the stage
+# changes nothing. For top-eco-22's tree they were wire19903 from
+# clknet_1_0_0_core_clk_regs and wire19906 from clknet_1_1_0_core_clk_regs
+# (commit eb03be6, runs/sixteenth_pass.rst). The repair follows in the
+# variant eco5, on eco4's extraction, with the margins of the touch-up stage.
+export CLOCK_ECO_TAPS =
 export CLOCK_ECO_REPAIR = 0
 export CLOCK_ECO_SLEW_MARGIN = 5
 export CLOCK_ECO_SETUP_MARGIN = 10
