@@ -878,3 +878,27 @@ Findings of the sixth pass
        used in turn.
      - ``make check-utilization``: 53.65% placed on ``slice-route-12``
        (own-checks-12)
+   * - 72
+     - The redirect stage offered its arbiter only the nearly full queues
+       whenever one of them had an offer. Under a steady load from the
+       other index slices to one vertex slice, a single hit in a quiet index
+       slice's queue was never picked and returned only after the load
+       stopped (more than 10,000 cycles). The open turn of row 67 shared
+       the round-robin pointer with the preferred turns, so two slices
+       granted in turn moved it past a third for ever, in the redirect
+       stage and in the return crossbar alike.
+     - serious
+     - Both use one arbiter (``pdi_turn_arbiter``) with a preferred class
+       and an open turn after each grant that passed a request over. The
+       open turn has a pointer of its own, so a request that stays up is
+       passed over by at most 16 advances. The figure with random slices
+       stays at 29,987 to 30,003 primitives in 30,000 cycles on seeds 1 to
+       12 (``bench-9``), and the latency at 24 cycles for every pair.
+     - formal proof of the turn arbiter (k-induction, with a self-test on
+       the shared pointer); bench ``starve_redirect``, eight cases with the
+       load from three and from two index slices (1,102 to 1,144 cycles
+       before, at most 79 after, limit 1,000), and ``starve_return``, four
+       ports each with a quiet vertex slice behind two busy ones (481 to
+       501 cycles before, 25 to 33 after, limit 60). The earlier ``xbar``
+       case of row 67 passes on the RTL before this change as well, so it
+       does not show the shared pointer's fault.

@@ -1244,6 +1244,271 @@ module pdi_tb;
     finish_traffic();
   endtask
 
+  // run: starve_redirect
+
+  // Twenty blocks, each alone in its set: one vertex block V[s] in every slice and, in every
+  // index slice i, four index blocks I[i][v] whose two halves both name V[v]. V[s] is a copy of
+  // a workload vertex block at an address of its own, so the beats that the reference model
+  // gave for the workload hits also hold for the records built here.
+  localparam logic [27:0] STARVE_TAG = 28'h7B;
+  localparam int STARVE_INDEX_SET = 16;
+  localparam int STARVE_VERTEX_SET = 20;
+  localparam int STARVE_DELTA_WIDTH = 5;
+  localparam int STARVE_RECORD = 4 + 2 * STARVE_DELTA_WIDTH;
+  localparam int STARVE_LEAD = 500;
+  localparam int STARVE_CASES = 8;
+
+  // Vertex slice v serves one primitive every three cycles, and the skid buffers, queues and
+  // primitive buffers in front of it hold about 80, so a hit still waiting after 1,000 cycles
+  // has been passed by hits that arrived after it.
+  localparam int STARVE_REDIRECT_LIMIT = 1000;
+
+  // index slice q, vertex slice v, port of the watched hit, index slices that carry the load
+  int starve_plan [STARVE_CASES][4] = '{
+    '{0, 1, 0, 4'b1110}, '{1, 1, 1, 4'b1101}, '{2, 3, 2, 4'b1011}, '{3, 0, 3, 4'b0111},
+    '{3, 2, 0, 4'b0011}, '{0, 3, 1, 4'b1100}, '{1, 0, 2, 4'b1100}, '{2, 1, 3, 4'b0011}};
+
+  logic [191:0] known_beat [logic [47:0]];
+  int starve_first = -1;
+  bit starve_loading = 1'b0;
+
+  // Every vertex that an error-free hit of the pool returns, keyed by vertex block, mesh and index.
+  function automatic void learn_beats(int pool);
+    for (int n = 0; n < pool_count[pool]; n++) begin
+      int entry = pool_first[pool] + n;
+      logic [63:0] hit = entry_hit(entry);
+      logic [255:0] half;
+      logic [19:0] record;
+      int width;
+      int index [3];
+
+      if (entry_errors(entry) != 0) continue;
+      half = hit[39] ? l2_memory[hit[35:0]][511:256] : l2_memory[hit[35:0]][255:0];
+      width = int'(half[38:36]) + 1;
+      record = 20'(half >> (48 + (4 + 2 * width) * int'(hit[38:36])));
+      index[0] = int'(record[3:0]);
+      for (int k = 1; k < 3; k++) begin
+        int delta = int'((record >> (4 + width * (k - 1))) & ((20'd1 << width) - 20'd1));
+        if (delta >= (1 << (width - 1))) delta -= 1 << width;
+        index[k] = index[0] + delta;
+      end
+
+      for (int k = 0; k < 3; k++) begin
+        logic [47:0] key = {entry_vertex(entry), hit[47:40], 4'(index[k])};
+        // A read of a wide associative array element is hoisted ahead of the exists() beside
+        // it in the generated code, and the read inserts the key, so they stay apart.
+        if (!known_beat.exists(key)) known_beat[key] = entry_beat(entry, k)[191:0];
+        else if (known_beat[key] !== entry_beat(entry, k)[191:0])
+          fail($sformatf("bench: two beats for vertex %0d of block %h with mesh %h", index[k], entry_vertex(entry), hit[47:40]));
+      end
+    end
+  endfunction
+
+  function automatic int starve_entry(int index_slice, int vertex_slice, int prim);
+    return starve_first + 16 * (4 * index_slice + vertex_slice) + prim;
+  endfunction
+
+  function automatic logic [35:0] starve_block(int slice_number, int set_number);
+    return {STARVE_TAG, 6'(set_number), 2'(slice_number)};
+  endfunction
+
+  // The blocks go into the L2 image and one hit for each record into the hit table after the
+  // pools. Records only use vertices whose beats are known for the chosen mesh.
+  task automatic build_starve_blocks();
+    int known [logic [43:0]];
+    int vertices [4][$];
+    logic [35:0] source [4];
+    logic [7:0] mesh [4];
+    int entry;
+
+    if (starve_first >= 0) return;
+    learn_beats(POOL_WORKLOAD);
+    learn_beats(POOL_LATENCY);
+
+    // the workload vertex block and mesh of each slice with the most vertices known
+    for (int s = 0; s < 4; s++) begin
+      int best = 0;
+      known.delete();
+      foreach (known_beat[key])
+        if (key[13:12] == 2'(s)) begin
+          if (!known.exists(key[47:4])) known[key[47:4]] = 0;
+          known[key[47:4]]++;
+        end
+      foreach (known[pair]) begin
+        if (known[pair] > best) begin
+          best = known[pair];
+          source[s] = pair[43:8];
+          mesh[s] = pair[7:0];
+        end
+      end
+      for (int n = 0; n < 16; n++) if (known_beat.exists({source[s], mesh[s], 4'(n)})) vertices[s].push_back(n);
+      if (vertices[s].size() < 3) fail($sformatf("bench: only %0d vertices known in the workload blocks of slice %0d", vertices[s].size(), s));
+      if (l2_memory.exists(starve_block(s, STARVE_VERTEX_SET))) fail($sformatf("bench: block %h is in tests/cases already", starve_block(s, STARVE_VERTEX_SET)));
+      l2_memory[starve_block(s, STARVE_VERTEX_SET)] = l2_memory[source[s]];
+    end
+
+    starve_first = 0;
+    while (starve_first < HIT_SIZE && hit_file[starve_first] != '0) starve_first++;
+    if (starve_first + 256 > HIT_SIZE) fail("bench: hit table full");
+    entry = starve_first;
+
+    for (int i = 0; i < 4; i++) begin
+      for (int v = 0; v < 4; v++) begin
+        logic [35:0] address = starve_block(i, STARVE_INDEX_SET + v);
+        logic [511:0] block = '0;
+
+        for (int h = 0; h < 2; h++) begin
+          block[256 * h +: 43] = {4'd8, 3'(STARVE_DELTA_WIDTH - 1), starve_block(v, STARVE_VERTEX_SET)};
+          for (int r = 0; r < 8; r++) begin
+            int index [3];
+            logic [735:0] line = '0;
+            for (int k = 0; k < 3; k++) index[k] = vertices[v][$urandom_range(vertices[v].size() - 1)];
+            block[256 * h + 48 + STARVE_RECORD * r +: STARVE_RECORD] =
+              {STARVE_DELTA_WIDTH'(index[2] - index[0]), STARVE_DELTA_WIDTH'(index[1] - index[0]), 4'(index[0])};
+            line[735:700] = starve_block(v, STARVE_VERTEX_SET);
+            line[687:624] = {16'h0, mesh[v], 4'(8 * h + r), address};
+            for (int k = 0; k < 3; k++) line[208 * k +: 192] = known_beat[{source[v], mesh[v], 4'(index[k])}];
+            if (entry < HIT_SIZE) hit_file[entry] = line;
+            entry++;
+          end
+        end
+
+        if (l2_memory.exists(address)) fail($sformatf("bench: block %h is in tests/cases already", address));
+        l2_memory[address] = block;
+      end
+    end
+  endtask
+
+  // Keeps hitp_valid high on every port with hits from the given index slices to vertex slice v.
+  task automatic feed_load(int vertex_slice, logic [3:0] sources);
+    int slices [$];
+    for (int i = 0; i < 4; i++) if (sources[i]) slices.push_back(i);
+    while (starve_loading && !finished) begin
+      for (int p = 0; p < PORTS; p++)
+        while (port_queue[p].size() < 2)
+          issue(p, starve_entry(slices[$urandom_range(slices.size() - 1)], vertex_slice, $urandom_range(15)));
+      core_wait(1);
+      if (starve_loading && hitp_valid !== 4'hF) fail($sformatf("bench: hitp_valid %b during the load", hitp_valid));
+    end
+  endtask
+
+  task automatic run_starve_redirect();
+    int worst = 0;
+
+    // A run earlier in the same simulation leaves other blocks and arbiter state behind, so
+    // this one starts from a core reset of its own.
+    if (started) begin
+      core_reset(MIN_RESET);
+      core_wait(1);
+      wait_ready();
+      fab_wait(6);
+    end
+    start_run();
+    commit_set(SET_BASE);
+    build_starve_blocks();
+    for (int p = 0; p < PORTS; p++) port_gap[p] = 0;
+
+    // one hit on each index block, which fills all twenty blocks
+    clear_request_counts();
+    for (int i = 0; i < 4; i++)
+      for (int v = 0; v < 4; v++) issue(v, starve_entry(i, v, 0));
+    drain();
+    foreach (l2_request_count[block]) expect_requests(block, 1, "warm-up");
+    if (l2_request_count.num() != 20) fail($sformatf("warm-up requested %0d blocks, expected 20", l2_request_count.num()));
+    check_counters();
+
+    // A hit on the quiet index slice q, queued behind one record on its port, while every
+    // port keeps offering hits from the other index slices to the same vertex slice.
+    for (int c = 0; c < STARVE_CASES; c++) begin
+      int q = starve_plan[c][0];
+      int v = starve_plan[c][1];
+      int port = starve_plan[c][2];
+      logic [3:0] sources = 4'(starve_plan[c][3]);
+      longint requests = l2_taken;
+      int waited = 0;
+      bit returned;
+
+      watch_entry = starve_entry(q, v, $urandom_range(15));
+      watch_latency = -1;
+      starve_loading = 1'b1;
+      fork
+        feed_load(v, sources);
+        begin
+          core_wait(STARVE_LEAD);
+          port_queue[port].push_front(watch_entry);
+          while (watch_latency < 0 && waited < STARVE_REDIRECT_LIMIT && !finished) begin
+            core_wait(1);
+            waited++;
+          end
+          starve_loading = 1'b0;
+        end
+      join
+      returned = watch_latency >= 0;
+      drain();
+
+      if (returned) begin
+        $display("starve_redirect: index slice %0d to vertex slice %0d on port %0d, load from index slices %b: %0d cycles",
+                 q, v, port, sources, watch_latency);
+      end else begin
+        $display("starve_redirect: index slice %0d to vertex slice %0d on port %0d, load from index slices %b: none in %0d cycles, %0d once the load stopped",
+                 q, v, port, sources, STARVE_REDIRECT_LIMIT, watch_latency);
+        fail($sformatf("hit from index slice %0d to vertex slice %0d not returned within %0d cycles under load from index slices %b",
+                       q, v, STARVE_REDIRECT_LIMIT, sources));
+      end
+      if (watch_latency > worst) worst = watch_latency;
+      if (l2_taken != requests) fail($sformatf("%0d L2 requests while every block was resident", l2_taken - requests));
+      check_counters();
+    end
+    watch_entry = -1;
+    $display("FIGURE starve_redirect_max_cycles %0d", worst);
+    finish_traffic();
+  endtask
+
+  // run: starve_return
+
+  // Two busy vertex slices keep a port's return crossbar busy, and a hit for a third one
+  // follows a lead of hits into the stream. In these orders a round-robin pointer shared by
+  // the "longest first" and the open turns can keep coming back to the two busy slices. The
+  // limit is that of the xbar run, and the stream behind the watched hit keeps the port busy
+  // for about 360 cycles.
+  localparam int RETURN_CASES = 4;
+  localparam int RETURN_LEAD = 60;
+  localparam int RETURN_STREAM = 120;
+
+  // port, quiet vertex slice, busy vertex slices
+  int return_plan [RETURN_CASES][3] = '{'{0, 1, 4'b0101}, '{1, 0, 4'b1010}, '{2, 2, 4'b1001}, '{3, 3, 4'b0110}};
+
+  task automatic run_starve_return();
+    int worst = 0;
+
+    start_run();
+    commit_set(SET_BASE);
+    warm(POOL_WORKLOAD);
+
+    for (int c = 0; c < RETURN_CASES; c++) begin
+      int port = return_plan[c][0];
+      int quiet = return_plan[c][1];
+      int busy [$];
+
+      for (int s = 0; s < 4; s++) if (return_plan[c][2] & (1 << s)) busy.push_back(s);
+      for (int k = 0; k < RETURN_LEAD; k++) issue(port, find_entry(POOL_WORKLOAD, k % 4, busy[k % 2], (k / 8) % 8));
+      watch_entry = find_entry(POOL_WORKLOAD, c, quiet, 0);
+      watch_latency = -1;
+      issue(port, watch_entry);
+      for (int k = 0; k < RETURN_STREAM; k++) issue(port, find_entry(POOL_WORKLOAD, k % 4, busy[k % 2], (k / 8) % 8));
+      drain();
+
+      $display("starve_return: port %0d, vertex slice %0d among slices %0d and %0d: %0d cycles", port, quiet, busy[0], busy[1], watch_latency);
+      if (watch_latency < 0 || watch_latency > STARVE_LIMIT)
+        fail($sformatf("port %0d hit for vertex slice %0d took %0d cycles inside a stream for slices %0d and %0d, limit %0d",
+                       port, quiet, watch_latency, busy[0], busy[1], STARVE_LIMIT));
+      if (watch_latency > worst) worst = watch_latency;
+    end
+    watch_entry = -1;
+    $display("FIGURE starve_return_max_cycles %0d", worst);
+    finish_traffic();
+  endtask
+
   // run: fill
 
   task automatic run_fill();
@@ -2455,6 +2720,8 @@ module pdi_tb;
       "latency": run_latency();
       "xbar": run_xbar();
       "buffers": run_buffers();
+      "starve_redirect": run_starve_redirect();
+      "starve_return": run_starve_return();
       "fill": run_fill();
       "miss": run_miss();
       "errors": run_errors();
