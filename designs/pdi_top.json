@@ -26,7 +26,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=xbar,buffers,starve_redirect,starve_return",
+      "+test=xbar,buffers,starve_redirect,starve_return,longest_first",
       "+test=fill",
       "+test=miss",
       "+test=errors",

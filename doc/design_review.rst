@@ -865,7 +865,9 @@ Findings of the sixth pass
        queues hold four hits instead of six. The descriptor port still idles
        in a few cycles of 30,000, when all four vertex slices are full.
      - bench ``workload`` (30,000 cycles, figure rounded to the nearest
-       primitive per 1000 cycles): 1000 in ``bench-8``, and ``xbar``
+       primitive per 1000 cycles): 1000 in ``bench-8``, ``xbar``, and
+       ``longest_first``, which checks on every port and vertex slice that
+       the slice with more primitives waiting gets the port first
    * - 71
      - Six primitive buffers put the slice at 55.8% of its core against the
        54% that the floorplan is sized for.

@@ -1509,6 +1509,104 @@ module pdi_tb;
     finish_traffic();
   endtask
 
+  // run: longest_first
+
+  // Vertex slice s gets a run of hits for port p, and a single hit for another slice t follows
+  // on the same port while the run's primitives still wait at s. The run's index lookups go to
+  // the two slices that are neither s nor t, and t's hit comes late enough to find the redirect
+  // path empty, so t asks for the port in the same cycle as it would alone. At the port, that
+  // cycle shows as the one in which t's primitive would have started alone. From there s has
+  // more primitives waiting than t, so at least one of s's must start before t's. The open turn
+  // that follows can pass t over once more before its own pointer moves past s, so no more than
+  // three of s's may start ahead of t.
+  localparam int LONGEST_RUN = 12;
+  localparam int LONGEST_LEAD = 24;
+
+  longint start_cycle [PORTS][$];
+  int start_slice [PORTS][$];
+  int start_entry [PORTS][$];
+  int start_latency [PORTS][$];
+  bit start_log = 1'b0;
+
+  // primitive starts by vertex slice
+  always @(posedge core_clk) begin
+    if (start_log && core_rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (vtxp_valid[p] === 1'b1 && vtxp_beat[2 * p +: 2] === 2'd0) begin
+          automatic logic [15:0] tag = vtxp_data[208 * p + 192 +: 16];
+          if (tag_busy[tag]) begin
+            start_cycle[p].push_back(core_cycle);
+            start_slice[p].push_back(int'(entry_vertex(tag_entry[tag])[1:0]));
+            start_entry[p].push_back(tag_entry[tag]);
+            start_latency[p].push_back(int'(core_cycle - tag_cycle[tag]));
+          end
+        end
+      end
+    end
+  end
+
+  task automatic run_longest_first();
+    start_run();
+    commit_set(SET_BASE);
+    warm(POOL_WORKLOAD);
+    for (int p = 0; p < PORTS; p++) port_gap[p] = 0;
+    start_log = 1'b1;
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        int t = (s + 1 + p % 3) % 4;
+        int index_slices [$];
+        int probe;
+        int solo;
+        int found = -1;
+        longint alone;
+        int served = 0;
+        string order = "";
+
+        for (int k = 0; k < 4; k++) if (k != s && k != t) index_slices.push_back(k);
+        probe = find_entry(POOL_WORKLOAD, t, t, p);
+
+        // t's hit alone
+        issue(p, probe);
+        drain();
+        solo = latency_last[p];
+
+        // run for s, then t's hit
+        start_cycle[p].delete();
+        start_slice[p].delete();
+        start_entry[p].delete();
+        start_latency[p].delete();
+        for (int k = 0; k < LONGEST_RUN; k++) issue(p, find_entry(POOL_WORKLOAD, index_slices[k % 2], s, k / 2));
+        core_wait(LONGEST_LEAD);
+        issue(p, probe);
+        drain();
+
+        foreach (start_entry[p][n]) if (start_entry[p][n] == probe) found = n;
+        if (found < 0) begin
+          fail($sformatf("port %0d: no start of the slice %0d primitive behind slice %0d", p, t, s));
+          continue;
+        end
+        alone = start_cycle[p][found] - start_latency[p][found] + solo;
+        for (int n = 0; n < found; n++) begin
+          if (start_cycle[p][n] < alone) continue;
+          served++;
+          order = {order, $sformatf(" %0d", start_slice[p][n])};
+          if (start_slice[p][n] != s)
+            fail($sformatf("port %0d: primitive of slice %0d among those of slices %0d and %0d", p, start_slice[p][n], s, t));
+        end
+        $display("longest_first: port %0d, slice %0d behind %0d: %0d cycles, alone %0d, started after slices%s",
+                 p, t, s, start_latency[p][found], solo, order);
+        if (served == 0)
+          fail($sformatf("port %0d served the single primitive of slice %0d as soon as it asked, ahead of the backlog of slice %0d",
+                         p, t, s));
+        else if (served > 3)
+          fail($sformatf("port %0d passed slice %0d over %0d times for slice %0d", p, t, served, s));
+      end
+    end
+    start_log = 1'b0;
+    finish_traffic();
+  endtask
+
   // run: fill
 
   task automatic run_fill();
@@ -2722,6 +2820,7 @@ module pdi_tb;
       "buffers": run_buffers();
       "starve_redirect": run_starve_redirect();
       "starve_return": run_starve_return();
+      "longest_first": run_longest_first();
       "fill": run_fill();
       "miss": run_miss();
       "errors": run_errors();

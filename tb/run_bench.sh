@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 RUNS=(
   "+test=workload"
   "+test=latency"
-  "+test=xbar,buffers,starve_redirect,starve_return"
+  "+test=xbar,buffers,starve_redirect,starve_return,longest_first"
   "+test=fill"
   "+test=miss"
   "+test=errors"
