@@ -232,18 +232,18 @@ Each item stands in signoff/pending with its figure and run.
 - The RTL that is handed off has six primitive buffers per slice, redirect
   queues of twelve records, request queues of four, the return crossbar's
   choice of the slice with the most primitives waiting and its second round,
-  and ``fab_rst_n`` as the AHB slave's HRESETn (runs/thirteenth_pass.rst,
-  runs/fourteenth_pass.rst). The slice is laid out on it (``slice-route-12``
-  and its ECO ``slice-eco-12``) and signed off on it (``signoff-slice-18``:
-  setup +3.6 ps, hold +4.0 ps), at 53.65% placed utilization. The top is routed on
-  it and taken through its first two ECO stages only (``top-eco-21``,
-  -130.6 ps in the flow's final report), so its views are not yet part of the hand-off; the top's figures below are of the RTL before
-  (``25afd06``), on the slice of the first split (``signoff-slice-12``, on
-  ``slice-eco-7``).
+  an open turn with a pointer of its own in the redirect stage and the
+  return crossbar, and ``fab_rst_n`` as the AHB slave's HRESETn. The slice
+  is laid out on it (``slice-route-12`` and its ECO ``slice-eco-12``) and
+  signed off on it (``signoff-slice-18``: setup +3.6 ps, hold +4.0 ps), at
+  53.65% placed utilization. The top has not finished its layout on it, so
+  its views are not yet part of the hand-off. The top's figures below are
+  of the last finished top, whose RTL is that of ``25afd06``, on the slice
+  of the first split (``signoff-slice-12``, on ``slice-eco-7``).
 - Throughput with random slices is 1000 primitives per 1000 cycles in the
-  bench (30,001 primitives in 30,000 cycles, ``bench-8``). The descriptor
-  port still idles in up to 5 cycles of 26,000 on some seeds, when all four
-  vertex slices are full at once.
+  bench (29,987 to 30,003 primitives in 30,000 cycles on seeds 1 to 12,
+  ``bench-9``). The descriptor port still idles in a few cycles of 30,000,
+  when all four vertex slices are full at once.
 - Top (``signoff-top-8``, on ``top-eco-17``, the touch-up ECO of variant
   ``eco3``): setup (+17.0 ps), hold (+4.0 ps), capacitance, the port
   buffers, the clock pins, port register skew and drop pass. 14 pins are

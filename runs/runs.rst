@@ -213,6 +213,13 @@ top-eco-23          pdi_top     ECO, failed    --        --         --       -- 
 top-eco-24          pdi_top     ECO, stopped   --        --         --       --      --    --         sixteenth_pass.rst
 top-eco-25          pdi_top     ECO, lost      --        --         --       --      --    --         sixteenth_pass.rst
 signoff-top-10      pdi_top     sign-off, lost --        --         --       --      --    --         sixteenth_pass.rst
+bench-9             pdi_top     RTL bench      --        --         --       --      --    --         seventeenth_pass.rst
+bench-10            pdi_top     RTL bench      --        --         --       --      --    --         seventeenth_pass.rst
+function-6          pdi_top     RTL sign-off   --        --         --       --      --    --         seventeenth_pass.rst
+mutants-7           both        RTL mutants    --        --         --       --      --    --         seventeenth_pass.rst
+function-7          pdi_top     RTL sign-off   --        --         --       --      --    --         seventeenth_pass.rst
+slice-route-13      pdi_slice   routed         +8.6      0.0        --       0       0     --         seventeenth_pass.rst
+slice-eco-13        pdi_slice   ECO, routed    +3.6      0.0        --       --      0     --         seventeenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

@@ -32,22 +32,24 @@ throughput under hits with random slices (six primitive buffers per slice,
 redirect queues that let a record pass older ones for a full slice and that
 go first when nearly full, request queues of four, and a return crossbar
 that serves the slice with the most primitives waiting and gives a port left
-over to another slice in the same cycle), keeps the slice within its
-utilization (normals decoded in the dequantize lanes), takes `fab_rst_n` as
-the AHB slave's HRESETn, and times every gated register and the `scan_en`
-tree in shift (runs/thirteenth_pass.rst, runs/fourteenth_pass.rst). With
-random slices the bench measures 1000 primitives per 1000 cycles. This RTL
-is laid out only in part: the slice is routed (`slice-route-12`) and taken
-through its ECO (`slice-eco-12`), and signed off on it: `signoff-slice-18` ends SIGNOFF PASS. The top is routed
-on it and taken through its first two ECO stages (`top-eco-21`, 0 violations,
--130.6 ps on 15 endpoints in the flow's final report, on long routed wires
-in the bend and the spine), without its touch-up stage or sign-off. The top's figures in the table
-are those of the design before these repairs, whose RTL is that of commit
-`25afd06`: the top routed on the slice before it and taken through its three
-ECO stages (`signoff-top-8`: setup +17.0 ps, hold +4.0 ps, DRC, LVS,
+over to another slice in the same cycle), bounds the wait of a hit on a
+quiet slice (an open turn with a pointer of its own in the redirect stage
+and the return crossbar), keeps the slice within its utilization (normals
+decoded in the dequantize lanes), takes `fab_rst_n` as the AHB slave's
+HRESETn, and times every gated register and the `scan_en` tree in shift.
+With random slices the bench measures 29,987 to 30,003 primitives in 30,000
+cycles over seeds 1 to 12, the worst on seed 8 (`bench-9`).
+
+This RTL is laid out only in part. The slice, whose RTL the bounded wait
+does not touch, is routed, taken through its ECO and signed off
+(`slice-eco-12`, `signoff-slice-18`: SIGNOFF PASS). The top on this RTL has
+not finished its layout (see State). The last finished and signed-off
+layout of the top is of the RTL of commit `25afd06`, which has none of the
+repairs above: the top routed on the slice before it and taken through its
+three ECO stages (`signoff-top-8`: setup +17.0 ps, hold +4.0 ps, DRC, LVS,
 routing, levels, drop and 21 further checks pass, and 14 pins stay over the
-slew limit). Every open item stands in
-[signoff/pending](signoff/pending) with its figure.
+slew limit). Every open item, the repairs that are not laid out among them,
+stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
@@ -58,9 +60,9 @@ commit's RTL; the top's are of the design before the repairs (RTL of
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, blocks resident, random slices | >= 1000 primitives per 1000 cycles | 1000: 30,001 primitives in 30,000 cycles (29,991 to 30,001 on seeds 1 to 8, `bench-5`; 838 to 856 before the repairs, `bench-2`) | bench `workload` (`bench-8`) |
-| latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`bench-8`) |
-| latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs, on this RTL | `make check-latency` on `slice-eco-12` in `top-route-12` (own-checks-14) |
+| throughput, blocks resident, random slices | >= 1000 primitives per 1000 cycles | 1000: 29,987 to 30,003 primitives in 30,000 cycles on seeds 1 to 12, worst seed 8 (838 to 856 before the repairs, `bench-2`) | bench `workload` (`bench-9`) |
+| latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`bench-9`) |
+| latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs, on the RTL before the bounded wait (`61ab440`) | `make check-latency` on `slice-eco-12` in `top-route-12` (own-checks-14) |
 | slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-18` |
 | top outline | <= 190,000 um2, outer edges 1.8 to 2.2 | 615.60 x 298.94 um, 184,030 um2 bounding box, 2.06 to 1 | `signoff-top-8` (floorplan of `top-route-8`) |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS on this RTL, 29 checks pass (`signoff-slice-17` on `slice-eco-11` failed clock pin slew, the port buffer of `test_mode` and `record`) | `signoff-slice-18` on `slice-eco-12` |
@@ -79,12 +81,12 @@ commit's RTL; the top's are of the design before the repairs (RTL of
 | flat timing, both levels | >= 0 | setup +17.0 ps, hold +3.0 ps; 3,489 of 65,607 setup endpoints cross a slice boundary, none failing | `make check-flat-timing` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | slice port budgets, four contexts | 700 ps late, 0 ps early, outside the slice (550 ps late until `f0d9f63`) | not measured on the new split; against the first: slice 3's `miss_valid` at 670.4 ps late, slice 1's `ret_req_valid` at -59.0 ps early at FF | `make check-port-budgets` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | static drop, top | <= 2.5% | 1.42% (VDD), 1.60% (VSS); 4.00% in the first full pass | `signoff-top-8` |
-| SLVT share | <= 32% per level | slice 2.4%, top 1.3% on this RTL | `make check-slvt` on `slice-eco-12`, `top-route-12` (own-checks-14) |
+| SLVT share | <= 32% per level | slice 2.4% on this RTL, top 1.3% on the RTL before the bounded wait | `make check-slvt` on `slice-eco-12`, `top-route-12` (own-checks-14) |
 | slice utilization | 54% | 53.65% placed, 59.09% routed (55.76% and 61.62% with decoded normals in the buffers, `slice-route-11`) | `make check-utilization` on `slice-route-12` and its ECO `slice-eco-12` (own-checks-13, utilization alone) |
 | channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-route-12` (own-checks-14) |
-| scan shift through every chain | all chains | 12 chains pass on this RTL | `make check-scan` on `slice-eco-12` in `top-route-12` (own-checks-14) |
-| no unknown control output after reset | none | none, on this RTL and on its routed netlists | `make check-reset-x` on `slice-eco-12` in `top-route-12` (own-checks-14) |
-| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% | `signoff-slice-17` (slice) and `function-3` (top), on this RTL |
+| scan shift through every chain | all chains | 12 chains pass on the RTL before the bounded wait | `make check-scan` on `slice-eco-12` in `top-route-12` (own-checks-14) |
+| no unknown control output after reset | none | none, on the RTL before the bounded wait and on its routed netlists | `make check-reset-x` on `slice-eco-12` in `top-route-12` (own-checks-14) |
+| line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% (1,043 lines, 488 branches) | `signoff-slice-17` (slice) and `function-7` (top), on this RTL |
 | mutants, all and control | >= 26 of 30, >= 14 of 20 | top 30 and 17, slice 30 and 19 | `mutants-6` (`make mutants` on this RTL) |
 | slice cells (estimate) | about 26,000 | 43,454 synthesized (45,113 on the RTL before) | `signoff-slice-18` |
 | top cells (estimate) | about 16,000 | 19,223 synthesized, 41,344 placed with the tree, hold and ECO buffers (36,608 before the ECOs, `signoff-top-4`) | `signoff-top-8` |
@@ -95,23 +97,33 @@ the specification's figures.
 
 ## State
 
-The RTL of this commit differs from the laid-out design by the repairs of
-runs/thirteenth_pass.rst (commits `536ffe8` to `a9e6b18`) and
-runs/fourteenth_pass.rst (commits `14cd91f` to `61ab440`): six primitive
-buffers per slice that keep the normals coded, four command queue entries
-and four request queue entries, redirect queues of twelve records that
-offer their oldest record with a command credit and go first when nearly
-full, a return crossbar that offers each port to the slice with the most
-primitives waiting and gives a port left over to another slice in the same
-cycle, `fab_rst_n` as the AHB slave's HRESETn, and shift constraints that
-time every gated register and the `scan_en` tree. On it the slice is routed
-(`slice-route-12`, 0 violations) and taken through its ECO (`slice-eco-12`),
-and signed off (`signoff-slice-18`, SIGNOFF PASS). The top is routed on the
-slice's views (`top-route-12`, 0 violations, -784.8 ps) and taken through its
-first two ECO stages (`top-eco-20`, -808.3 ps, and `top-eco-21`, -130.6 ps,
-both with 0 violations), and has no touch-up ECO or sign-off on this RTL. The top's ECO scripts
-(flow/pdi_top/eco_*.tcl) are the stages that `make signoff` runs after the
-top's route, on this RTL as on the one before.
+The RTL of this commit differs from the last finished layout of the top
+(RTL of `25afd06`) by the repairs of runs/thirteenth_pass.rst (commits
+`536ffe8` to `a9e6b18`), runs/fourteenth_pass.rst (commits `14cd91f` to
+`61ab440`) and runs/seventeenth_pass.rst (`55faabf`): six primitive buffers
+per slice that keep the normals coded, four command queue entries and four
+request queue entries, redirect queues of twelve records that offer their
+oldest record with a command credit and go first when nearly full, a return
+crossbar that offers each port to the slice with the most primitives waiting
+and gives a port left over to another slice in the same cycle, an open turn
+with a pointer of its own after any grant of either that passed a request
+over, `fab_rst_n` as the AHB slave's HRESETn, and shift constraints that
+time every gated register and the `scan_en` tree. The slice's RTL is the
+same as at `61ab440`. On it the slice is routed (`slice-route-12`, 0
+violations), taken through its ECO (`slice-eco-12`) and signed off
+(`signoff-slice-18`, SIGNOFF PASS), and the flow at `eb03be6` repeats both
+exactly from an empty build folder (`slice-route-13`, `slice-eco-13`: +8.55
+ps and +3.56 ps in the flow's reports, 0 violations). The top on the RTL of
+`61ab440` was routed (`top-route-12`) and taken through its first three ECO
+stages (`top-eco-22`: -17.5 ps on 20 setup endpoints and 1 routing
+violation in the flow's final report); its clock ECO stage and sign-off did
+not finish. The top on this commit's RTL (`top-route-13`, started at
+`1209379` on `slice-eco-13`'s views) has not finished its layout, so there
+is no top layout, sign-off, flat timing or port budget measurement of this
+RTL. The top's ECO scripts (flow/pdi_top/eco_*.tcl) are the stages that
+`make signoff` runs after the top's route. The clock ECO stage runs without
+taps, since taps name nets of one routed tree; those of `top-eco-22`'s tree
+are in the flow's config at `eb03be6`.
 
 The rest of this section is of the design before the repairs (RTL of
 `25afd06`). RTL freeze was declared at commit `8b12fc3`. Two RTL changes followed, each
@@ -134,20 +146,25 @@ their own with the commands unchanged), and the touch-up ECO `top-eco-17`.
 Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
 
-- The top on this RTL (`top-route-12`, `top-eco-20` and `top-eco-21`,
-  runs/fifteenth_pass.rst): routed to 0 violations at 12 threads, with the
-  flow's final report at -784.8 ps (281 setup endpoints, 383 slew pins)
-  after the route, -808.3 ps (192 endpoints, 236 slew pins) after the
-  first ECO stage and -130.6 ps (15 endpoints, 1 hold endpoint, 80 slew
-  pins) after the second. The worst paths lose 300 to 600 ps each in single
-  wires that the congested bend and spine (13,492 of global-route overflow)
-  make longer than their placement estimate; after the second stage the
-  worst is the synchronized core reset on its way to the L2 port at the
-  short leg's end. The touch-up ECO stage and the top's sign-off have not
-  been run on this RTL. The bench releases `fab_rst_n` at any point of the cycle
-  in its reset sweep and minimum-length runs, which the interface now
-  forbids; zero-delay RTL does not tell the difference, a timed netlist
-  would.
+- The top on this RTL has not finished its layout (`top-route-13`,
+  runs/seventeenth_pass.rst). The top on the RTL before the bounded wait
+  (`top-route-12` to `top-eco-22`, runs/fifteenth_pass.rst,
+  runs/sixteenth_pass.rst) was routed to 0 violations at 12 threads, with
+  the flow's final report at -784.8 ps after the route, -130.6 ps after the
+  second ECO stage and -17.5 ps (20 setup and 37 hold endpoints, 10 slew
+  pins, 1 routing violation) after the touch-up stage. The worst paths lost
+  300 to 600 ps each in single wires that the congested bend and spine
+  (13,492 of global-route overflow) made longer than their placement
+  estimate. Sign-off of its second ECO stage (`signoff-top-9`) failed port
+  register skew at 123.0 ps in the L2 port, on two late branches of the
+  register tree, and found the shift bounds on the test controls matching no
+  path, a fault of the timer's search that `make check-exception-paths`
+  stands in for. The ECO stages read the nets that they estimate from
+  placement short in a session with two corners, a likely cause of their
+  estimates lying above the routed results. The bench releases `fab_rst_n`
+  at any point of the cycle in its reset sweep and minimum-length runs,
+  which the interface now forbids; zero-delay RTL does not tell the
+  difference, a timed netlist would.
 - The top on the signed-off slice (`top-route-10`, runs/eleventh_pass.rst,
   runs/twelfth_pass.rst) is routed to 0 violations, with setup at -225.3 ps
   on 168 endpoints, hold at -32.9 ps and 551 slew pins before its ECO stages
@@ -217,7 +234,8 @@ The test command, run by CI on every landing:
     make ci
 
 It takes about 50 minutes on 15 cores. It runs the model's tests, the bench
-data check, the lane's unit test, the sign-off of lock, design description,
+data check, the lane's unit test, the formal proof of the turn arbiter's
+bounded wait with its self-test, the sign-off of lock, design description,
 bench and coverage on both levels, the mutant check, the slice flow through
 global placement with its checks, the early sign-off of both levels and the
 floorplan check.
@@ -252,10 +270,16 @@ of `flow/pdi_slice/Makefile` and `flow/pdi_top/Makefile`.
 
 ## Tools
 
-- `signoff` 1.6, the project's sign-off; only SIGNOFF PASS is signed off
+- `signoff` 1.6, the project's sign-off; only SIGNOFF PASS is signed off.
+  Its exceptions item reports the top's two shift bounds on the test
+  controls as matching no path, because the timer's search with -through
+  finds nothing after a search without it in the same session. That item
+  stays open as a 'tool:' row in signoff/pending, and
+  `make check-exception-paths` stands in, counting each bound in a session
+  of its own.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD and
   OpenSTA
-- Yosys with `read_slang`
+- Yosys with `read_slang`, and SymbiYosys with Yices for the formal proof
 - Verilator 5 and Icarus Verilog
 - Python 3.11 with pytest (installed by `.ci/run`)
 - KLayout, for the layout picture
