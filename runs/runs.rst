@@ -218,6 +218,7 @@ bench-10            pdi_top     RTL bench      --        --         --       -- 
 function-6          pdi_top     RTL sign-off   --        --         --       --      --    --         seventeenth_pass.rst
 mutants-7           both        RTL mutants    --        --         --       --      --    --         seventeenth_pass.rst
 function-7          pdi_top     RTL sign-off   --        --         --       --      --    --         seventeenth_pass.rst
+mutants-8           pdi_top     RTL mutants    --        --         --       --      --    --         seventeenth_pass.rst
 slice-route-13      pdi_slice   routed         +8.6      0.0        --       0       0     --         seventeenth_pass.rst
 slice-eco-13        pdi_slice   ECO, routed    +3.6      0.0        --       --      0     --         seventeenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================

@@ -70,7 +70,8 @@ that a slice with twelve primitives waiting gets the port before a slice
 with one, within the open turn's allowance. It fails on that mutant, and on
 the same mutant at each of the 16 ports and slices, in a copy of the RTL.
 The control survivors are those of ``mutants-6`` (top 100, 102 and 110,
-slice 90).
+slice 90). ``mutants-8`` on ``74f42a0``, with ``longest_first`` in the
+bench, catches 30 of 30 and 17 of 20 at the top.
 
 The slice again (slice-route-13, slice-eco-13)
 ----------------------------------------------

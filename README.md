@@ -87,7 +87,7 @@ commit's RTL; the top's are of the design before the repairs (RTL of
 | scan shift through every chain | all chains | 12 chains pass on the RTL before the bounded wait | `make check-scan` on `slice-eco-12` in `top-route-12` (own-checks-14) |
 | no unknown control output after reset | none | none, on the RTL before the bounded wait and on its routed netlists | `make check-reset-x` on `slice-eco-12` in `top-route-12` (own-checks-14) |
 | line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% (1,043 lines, 488 branches) | `signoff-slice-17` (slice) and `function-7` (top), on this RTL |
-| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 30 and 17, slice 30 and 19 | `mutants-6` (`make mutants` on this RTL) |
+| mutants, all and control | >= 26 of 30, >= 14 of 20 | top 30 and 17, slice 30 and 19 | `mutants-8` (top) and `mutants-7` (slice), `signoff run --only mutants` on this RTL |
 | slice cells (estimate) | about 26,000 | 43,454 synthesized (45,113 on the RTL before) | `signoff-slice-18` |
 | top cells (estimate) | about 16,000 | 19,223 synthesized, 41,344 placed with the tree, hold and ECO buffers (36,608 before the ECOs, `signoff-top-4`) | `signoff-top-8` |
 
@@ -213,10 +213,11 @@ cause in [runs/](runs/runs.rst):
   (runs/slice_synth_lanes.rst).
 - The locked limits give 52,000 and 32,000 cells as the planned sizes, twice
   the requirements' 26,000 and 16,000.
-- Mutant survivors on this RTL (`mutants-6`): top 100, 102 and 110,
+- Mutant survivors on this RTL (`mutants-8` and `mutants-7`): top 100, 102 and 110,
   slice 90, of the kinds that earlier draws left, none of them observable at
   the ports (runs/mutants_second.rst, runs/slice_fourth.rst). Mutant 94 of
-  `mutants-5` is caught by the bench run `reset_commit`. The survivors of `mutants-3` in the return crossbar's error class and
+  `mutants-5` is caught by the bench run `reset_commit`, and the return
+  crossbar's survivor of `mutants-7` by `longest_first`. The survivors of `mutants-3` in the return crossbar's error class and
   the buffer release were not drawn again, and have no test either
   (runs/thirteenth_pass.rst).
 - Release 1.0 is not made: `signoff run --release` needs every item closed.
