@@ -794,7 +794,8 @@ Findings of the sixth pass
        is released synchronously to ``fab_clk``, as AHB-Lite requires. The
        request rises one edge after the held data are loaded, so a reset that
        falls near an edge never raises it over stale data.
-     - bench ``reset_fab_edges``, inputs A and B
+     - bench ``reset_fab_edges``, inputs A and B; in the RTL only, since
+       the last finished top is of the RTL of ``25afd06``; open
    * - 65
      - An access whose address phase ended in the first two ``fab_clk``
        edges after the fabric reset was released got OKAY and had no effect,
@@ -803,7 +804,8 @@ Findings of the sixth pass
      - As row 64: the slave leaves reset at the first edge after the release
        and serves the access with wait states.
      - bench ``reset_fab_edges`` and ``reset_fab``, an access at the first
-       and at the second edge after the release
+       and at the second edge after the release; in the RTL only, since the
+       last finished top is of the RTL of ``25afd06``; open
    * - 66
      - The shift constraints held ``scan_en`` and ``test_mode`` at 1. With a
        clock gate's test enable constant at 1 the timer passes no clock
@@ -812,8 +814,10 @@ Findings of the sixth pass
      - serious
      - Shift sets no case analysis. ``scan_en`` and ``test_mode`` are timed
        in shift with the budget of the other shift inputs.
-     - sign-off ``shift`` mode of both levels on the new layout (not run
-       yet); open
+     - sign-off ``shift`` mode: the slice passes (``signoff-slice-18``,
+       +4,297 ps); the top on the RTL before the bounded wait missed by
+       25.1 ps on the AHB crossing (``signoff-top-9`` on ``top-eco-21``),
+       and the top on this RTL is not laid out; open
    * - 67
      - The return crossbar's priority for slices with four or more
        primitives waiting let two busy slices starve a third. Port 0 takes
@@ -846,7 +850,8 @@ Findings of the sixth pass
      - minor
      - In shift, ``fab_rst_n`` counts from ``fab_clk`` with the other
        fabric inputs.
-     - sign-off ``shift`` mode of the top on the new layout (not run yet)
+     - sign-off ``shift`` mode of the top on the new layout (not run on
+       this RTL, see row 66); open
    * - 70
      - With the fixes of row 63 the figure with random slices was 992 to
        1001 primitives per 1000 cycles over twelve seeds. Two causes were

@@ -62,6 +62,7 @@ commit's RTL; the top's are of the design before the repairs (RTL of
 |---|---|---|---|
 | throughput, blocks resident, random slices | >= 1000 primitives per 1000 cycles | 1000: 29,987 to 30,003 primitives in 30,000 cycles on seeds 1 to 12, worst seed 8 (838 to 856 before the repairs, `bench-2`) | bench `workload` (`bench-9`) |
 | latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`bench-9`) |
+| AHB access in the first `fab_clk` cycle after a fabric release, and a write caught by the fabric reset | served; carried out once or answered with ERROR | met in the RTL; not laid out: on the last finished top (RTL of `25afd06`) 16 of 16 writes at the first or second edge after the release got OKAY and left the register unchanged, and a caught write took the master's reset data | bench `reset_fab_edges` and `reset_fab` (`bench-10`) |
 | latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs, on the RTL before the bounded wait (`61ab440`) | `make check-latency` on `slice-eco-12` in `top-route-12` (own-checks-14) |
 | slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-18` |
 | top outline | <= 190,000 um2, outer edges 1.8 to 2.2 | 615.60 x 298.94 um, 184,030 um2 bounding box, 2.06 to 1 | `signoff-top-8` (floorplan of `top-route-8`) |
@@ -73,6 +74,7 @@ commit's RTL; the top's are of the design before the repairs (RTL of
 | slice port register skew, SS | <= 50 ps | 40.8 ps (31.8 ps on the RTL before) | `signoff-slice-18` |
 | static drop, slice | <= 0.5% | 0.34% (VDD), 0.38% (VSS) | `signoff-slice-18` |
 | top setup, SS, extracted | >= 0 | +17.0 ps (+2.0 ps before the touch-up ECO, `signoff-top-6`; -182.4 ps on 6 endpoints after the first ECO, `signoff-top-5`) | `signoff-top-8` |
+| top setup in shift, every gated register and the `scan_en` tree timed | >= 0 | not signed off on this RTL; -25.1 ps on the AHB crossing on the RTL before the bounded wait (`top-eco-21`) | `signoff-top-9` |
 | top hold, FF, extracted | >= 0 | +4.0 ps (+2.2 ps in `signoff-top-6`, -41.7 ps on 231 endpoints in `signoff-top-5`) | `signoff-top-8` |
 | top slew, all corners | <= 320 ps | 14 pins over at SS (3 at TT and FF), worst 547.3 ps, the other 13 within 21 ps (77 in `signoff-top-6`, 451 in `signoff-top-4`) | `signoff-top-8` |
 | top clock pin slew, typical | <= 60 ps | 59.2 ps (63.0 ps on one register in `signoff-top-6`) | `signoff-top-8` |
