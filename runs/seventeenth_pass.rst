@@ -90,7 +90,22 @@ The top on this RTL (top-route-13)
 The clock ECO's taps name nets of ``top-eco-22``'s tree, so the flow now
 runs that stage without taps unless a layout is given its own
 (``78927d1``). ``make -f flow/pdi_top/Makefile eco5 NUM_CORES=12`` started
-at ``1209379`` on ``slice-eco-13``'s views.
+at ``1209379`` on ``slice-eco-13``'s views. Synthesis to placement took 23 minutes,
+the clock tree 25 and global route 7. The flow's reports (rows
+``top-place-13`` and ``top-grt-13`` of the run list)::
+
+    placed (report_placed)   slow setup -2.5 ps on 2 endpoints, hold -2.6 ps
+                             fast hold -24.1 ps; 34,948 logic cells
+    clock tree               wns -399.7 ps
+    global route             wns -439.2 ps, tns -37,467 ps; 13,472 of wire overflow
+
+The two placed endpoints are clock gate enables in the return crossbar
+(``token_port[1]`` to a gate's ``ENA``); those paths were not read
+further. The global route's overflow is that of ``top-route-12`` (13,492),
+and its estimate after repair is 407 ps better than that run's -846.4 ps;
+the worst path is the AHB crossing into ``u_csr/table_write``. The detailed
+route had not finished when this record was written, and stops with the
+session.
 
 Not run in this pass: the top's layout past the stages above, its sign-off,
 flat timing, the slice port budgets and the netlist checks on a routed top.
