@@ -221,8 +221,9 @@ function-7          pdi_top     RTL sign-off   --        --         --       -- 
 mutants-8           pdi_top     RTL mutants    --        --         --       --      --    --         seventeenth_pass.rst
 slice-route-13      pdi_slice   routed         +8.6      0.0        --       0       0     --         seventeenth_pass.rst
 slice-eco-13        pdi_slice   ECO, routed    +3.6      0.0        --       --      0     --         seventeenth_pass.rst
-top-place-13        pdi_top     placed         -2.5      -4.3       -24.1    --      --    5,908      seventeenth_pass.rst
-top-grt-13          pdi_top     global route   -439.2    -37,467    --       13,472  --    --         seventeenth_pass.rst
+top-route-13        pdi_top     placed         -2.5      -4.3       -24.1    --      --    5,908      seventeenth_pass.rst
+signoff-slice-19    pdi_slice   sign-off, part --        --         --       --      --    --         seventeenth_pass.rst
+top-route-13        pdi_top     global route   -439.2    -37,467    --       13,472  --    --         seventeenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

@@ -84,6 +84,15 @@ gives +8.55 ps after the route (seven passes, 15,737 to 0 violations) and
 violations. The ECO's detailed route took about 80 minutes beside the bench and
 mutant runs.
 
+``signoff run signoff/pdi_slice.toml -j 2`` on it (``signoff-slice-19``)
+passed lock, design, size, structure, lvs, crossings, grid, equiv, routing,
+placement, power, rtl, parasitics, slack, corners, exceptions, constrained,
+clocks and sdc (rebuilt, frozen and antenna do not apply) in 83 minutes,
+with none failed. It was stopped before electrical, ir, drc, gatesim,
+macros, bench, coverage, mutants, levels, goals, faults and record had
+reported, so it has no verdict, and ``signoff-slice-18`` stays the slice's
+sign-off.
+
 The top on this RTL (top-route-13)
 ----------------------------------
 
@@ -92,7 +101,7 @@ runs that stage without taps unless a layout is given its own
 (``78927d1``). ``make -f flow/pdi_top/Makefile eco5 NUM_CORES=12`` started
 at ``1209379`` on ``slice-eco-13``'s views. Synthesis to placement took 23 minutes,
 the clock tree 25 and global route 7. The flow's reports (rows
-``top-place-13`` and ``top-grt-13`` of the run list)::
+``top-route-13`` in the run list)::
 
     placed (report_placed)   slow setup -2.5 ps on 2 endpoints, hold -2.6 ps
                              fast hold -24.1 ps; 34,948 logic cells

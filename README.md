@@ -120,9 +120,12 @@ ps and +3.56 ps in the flow's reports, 0 violations). The top on the RTL of
 stages (`top-eco-22`: -17.5 ps on 20 setup endpoints and 1 routing
 violation in the flow's final report); its clock ECO stage and sign-off did
 not finish. The top on this commit's RTL (`top-route-13`, started at
-`1209379` on `slice-eco-13`'s views) has not finished its layout, so there
-is no top layout, sign-off, flat timing or port budget measurement of this
-RTL. The top's ECO scripts (flow/pdi_top/eco_*.tcl) are the stages that
+`1209379` on `slice-eco-13`'s views) reached its detailed route (after
+global route -439.2 ps with 13,472 of overflow in the flow's report) and
+has not finished its layout, so there is no top layout, sign-off, flat
+timing or port budget measurement of this RTL. The sign-off of
+`slice-eco-13` (`signoff-slice-19`) had passed 19 checks, slack, clocks,
+routing and LVS among them, with none failed, when it was stopped unfinished. The top's ECO scripts (flow/pdi_top/eco_*.tcl) are the stages that
 `make signoff` runs after the top's route. The clock ECO stage runs without
 taps, since taps name nets of one routed tree; those of `top-eco-22`'s tree
 are in the flow's config at `eb03be6`.
