@@ -10,7 +10,7 @@ TOP_RESULTS = build/pdi_top/results/asap7/pdi_top/base
 TOP_FINAL = build/pdi_top/results/asap7/pdi_top/eco5
 
 .PHONY: ci model-test cases-check unit bench function mutants slice-ci \
-	early early-slice early-top floorplan-check slice top views clean \
+	early early-slice early-top floorplan-check slice top layout views clean \
 	signoff signoff-slice signoff-top own-checks handoff bumps pictures
 
 # Checks run on every landing
@@ -70,6 +70,23 @@ slice:
 top:
 	$(TOP_FLOW) place
 
+# Both levels laid out side by side at fixed thread counts, so that a run
+# repeats: the slice to its clock tree and the views of that stage, then the
+# slice's route, ECO and final views beside the top's layout to its detailed
+# route on the early views, then the top's final report and ECO stages on
+# the final views.
+SLICE_CORES = 8
+TOP_ROUTE_CORES = 7
+TOP_ECO_CORES = 12
+layout:
+	$(SLICE_FLOW) early-views NUM_CORES=$(SLICE_CORES)
+	status=0; \
+	$(SLICE_FLOW) views NUM_CORES=$(SLICE_CORES) & slice=$$!; \
+	$(TOP_FLOW) route NUM_CORES=$(TOP_ROUTE_CORES) || status=1; \
+	wait $$slice || status=1; \
+	exit $$status
+	$(TOP_FLOW) eco5 NUM_CORES=$(TOP_ECO_CORES)
+
 # Both levels from RTL to GDS, the sign-off command on each, then the
 # project's own checks. Every step runs, and any failure fails the target.
 OWN_CHECKS = check-scan check-reset-x check-latency check-flat-timing check-port-budgets \
@@ -77,17 +94,18 @@ OWN_CHECKS = check-scan check-reset-x check-latency check-flat-timing check-port
 
 signoff:
 	status=0; \
+	$(MAKE) --no-print-directory layout || status=1; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 signoff-slice:
-	$(SLICE_FLOW) views NUM_CORES=$(JOBS)
+	$(SLICE_FLOW) views NUM_CORES=$(SLICE_CORES)
 	signoff run signoff/pdi_slice.toml -j $(JOBS) --out build/signoff/pdi_slice
 
 signoff-top:
-	$(TOP_FLOW) eco5 NUM_CORES=$(JOBS)
+	$(MAKE) --no-print-directory layout
 	signoff run signoff/pdi_top.toml -j $(JOBS) --out build/signoff/pdi_top
 
 own-checks:
@@ -102,7 +120,7 @@ own-checks:
 # its checksum and the stage of the flow that wrote it
 HANDOFF = build/handoff
 handoff:
-	$(SLICE_FLOW) views NUM_CORES=$(JOBS)
+	$(MAKE) --no-print-directory layout
 	$(TOP_FLOW) views-handoff NUM_CORES=$(JOBS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pdi_slice $(HANDOFF)/pdi_top

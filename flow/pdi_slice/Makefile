@@ -1,7 +1,7 @@
 # pdi_slice implementation, from the project root:
 #   make -f flow/pdi_slice/Makefile views
 # Targets: synth size floorplan global-place place cts grt route finish views
-#          abstract abstract-gp report check ci ci-checks ci-selftest
+#          early-views abstract abstract-gp report check ci ci-checks ci-selftest
 #          check-selftest clean
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -38,7 +38,7 @@ GRT_SETTINGS = $(call settings,SLEW_MARGIN|CAP_MARGIN|ROUTING_LAYER_ADJUSTMENT|.
 ROUTE_SETTINGS = $(call settings,DETAILED_ROUTE_.*|SKIP_ANTENNA_.*|FILL_CELLS)
 FINISH_SETTINGS = $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*)
 
-.PHONY: synth size floorplan global-place place cts grt route finish eco eco-run views abstract abstract-gp \
+.PHONY: synth size floorplan global-place place cts grt route finish eco eco-run views early-views abstract abstract-gp \
 	write-abstract report check ci \
 	ci-checks ci-selftest check-selftest pictures clean
 
@@ -119,6 +119,19 @@ views: eco
 	  $(MAKE) --no-print-directory -f $(SLICE)/Makefile write-abstract \
 	    ABSTRACT_RESULTS=$(ECO_RESULTS) ABSTRACT_SOURCE=6_final ABSTRACT_SPEF=$(ECO_RESULTS)/6_final.spef
 
+# Views of the slice after its clock tree, with placement-estimated
+# parasitics, in a folder of their own: the top is placed, given its clock
+# tree and routed on them while the slice is routed and taken through its
+# ECO, and the top's final report, ECO stages and sign-off read the views
+# above. The LEF is the same as the final one (the slice's grid and pins
+# already occupy M1 to M6), which the top's finish stage checks.
+EARLY_VIEWS := $(WORK)/abstract_cts
+early-views: cts
+	@$(STAGE) early-views $(EARLY_VIEWS)/pdi_slice_fast.lib \
+	  $(STAMPS)/cts $(COMMON)/write_abstract.tcl $(ROOT)/sdc/pdi_slice.sdc -- \
+	  $(MAKE) --no-print-directory -f $(SLICE)/Makefile write-abstract \
+	    ABSTRACT_SOURCE=4_cts ABSTRACT_SPEF= ABSTRACT_DIR=$(EARLY_VIEWS) ABSTRACT_LOG=abstract_cts
+
 # Views of an unrouted slice, for trials of the top only
 ABSTRACT_RESULTS ?= $(RESULTS)
 ABSTRACT_SOURCE ?= 3_place
@@ -131,13 +144,15 @@ abstract: place
 abstract-gp: global-place
 	@$(MAKE) --no-print-directory -f $(SLICE)/Makefile write-abstract ABSTRACT_SOURCE=3_3_place_gp
 
+ABSTRACT_DIR ?= $(WORK)/abstract
+ABSTRACT_LOG ?= abstract
 write-abstract:
-	@mkdir -p $(WORK)/abstract
+	@mkdir -p $(ABSTRACT_DIR)
 	@for corner in slow typical fast; do \
 	  $(RUN) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
-	    ABSTRACT_ODB=$(ABSTRACT_RESULTS)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(WORK)/abstract \
+	    ABSTRACT_ODB=$(ABSTRACT_RESULTS)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	    ABSTRACT_SPEF=$(ABSTRACT_SPEF) ABSTRACT_SDC=$(ROOT)/sdc/pdi_slice.sdc \
-	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=$(ABSTRACT_LOG)_$$corner || exit 1; \
 	done
 
 # Core size for 54% from the synthesized netlist; the result goes into

@@ -18,16 +18,26 @@ NUM_CORES ?= 4
 # have none that the scan insertion uses.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP)/config.mk WORK_HOME=$(WORK) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SLICE_VIEWS=$(SLICE_VIEWS)
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ORFS = $(ORFS_BASE) SLICE_VIEWS=$(SLICE_VIEWS)
+ORFS_FINAL = $(ORFS_BASE) SLICE_VIEWS=$(SLICE_ABSTRACT)
 STAGE = bash $(COMMON)/stage.sh $(STAMPS)
 RUN = $(ORFS) run
+RUN_FINAL = $(ORFS_FINAL) run
 
-# Slice views: the slice's abstract once written, else provisional ones
+# Slice views of synthesis to detailed route: those of the slice's clock
+# tree once written (the slice's early-views target), so that the top is laid
+# out while the slice is routed; else the slice's abstract; else provisional
+# ones. The final report, the ECO stages and everything after read the
+# views of the slice after its ECO (FINAL_VIEWS).
 SLICE_ABSTRACT := $(ROOT)/build/pdi_slice/abstract
-SLICE_VIEWS := $(if $(wildcard $(SLICE_ABSTRACT)/pdi_slice.lef),$(SLICE_ABSTRACT),$(WORK)/provisional)
+SLICE_EARLY := $(ROOT)/build/pdi_slice/abstract_cts
+SLICE_VIEWS := $(if $(wildcard $(SLICE_EARLY)/pdi_slice.lef),$(SLICE_EARLY),$(if $(wildcard $(SLICE_ABSTRACT)/pdi_slice.lef),$(SLICE_ABSTRACT),$(WORK)/provisional))
 VIEWS = $(SLICE_VIEWS)/pdi_slice.lef $(SLICE_VIEWS)/pdi_slice_slow.lib $(SLICE_VIEWS)/pdi_slice_fast.lib
+FINAL_VIEWS = $(SLICE_ABSTRACT)/pdi_slice.lef $(SLICE_ABSTRACT)/pdi_slice_slow.lib \
+	$(SLICE_ABSTRACT)/pdi_slice_typical.lib $(SLICE_ABSTRACT)/pdi_slice_fast.lib
 SLICE_GDS := $(ROOT)/build/pdi_slice/results/asap7/pdi_slice/eco/6_final.gds
 
 RTL = $(ROOT)/rtl/common/pdi_pkg.sv $(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/top/*.sv))
@@ -107,10 +117,22 @@ route: grt
 
 # Metal fill, the final database, netlist, DEF and SPEF, then the GDS with the
 # slices' own GDS
+# The top is routed on the slice LEF of SLICE_VIEWS, so the final one must
+# have the same outline and pins. Its obstruction is the bounding box of the
+# slice's shapes, which routing can widen by a via's enclosure; that is
+# printed, and DRC of the merged GDS judges it.
 finish: route
+	@for view in $(FINAL_VIEWS) $(SLICE_GDS); do \
+	  test -f $$view || { echo "finish: $$view missing: run the slice's views target first"; exit 1; }; \
+	done
+	@sed '/^  OBS/,/^  END$$/d' $(SLICE_VIEWS)/pdi_slice.lef >$(WORK)/slice_lef_routed_on.txt
+	@sed '/^  OBS/,/^  END$$/d' $(SLICE_ABSTRACT)/pdi_slice.lef >$(WORK)/slice_lef_final.txt
+	@cmp $(WORK)/slice_lef_routed_on.txt $(WORK)/slice_lef_final.txt || \
+	  { echo "finish: the outline or pins of the slice LEF that the top was routed on differ from the final LEF"; exit 1; }
+	@diff $(SLICE_VIEWS)/pdi_slice.lef $(SLICE_ABSTRACT)/pdi_slice.lef | sed 's/^/finish: slice obstruction: /' | head -4 || true
 	@$(STAGE) finish $(RESULTS)/6_final.gds \
-	  $(STAMPS)/route $(TOP)/final_report.tcl $(SLICE_GDS) $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS) -- \
-	  $(ORFS) do-finish do-gds
+	  $(STAMPS)/route $(TOP)/final_report.tcl $(SLICE_GDS) $(FINAL_VIEWS) $(call settings,PRE_FINAL_REPORT_TCL|GDS_.*|ADDITIONAL_GDS) -- \
+	  $(ORFS_FINAL) do-finish do-gds
 
 # ECO on the routed top: clock sinks onto better leaves and waypoints in the
 # spine, repair with the
@@ -121,19 +143,19 @@ ECO_SETTINGS = $(call settings,ECO_.*|ROUTING_LAYER_ADJUSTMENT|.*ROUTING_LAYER|G
 eco: finish
 	@$(STAGE) eco $(ECO_RESULTS)/6_final.gds \
 	  $(STAMPS)/finish $(TOP)/eco_edits.tcl $(TOP)/eco_reroute.tcl $(TOP)/fastroute.tcl $(TOP)/final_report.tcl \
-	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(ECO_SETTINGS) -- \
+	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(FINAL_VIEWS) $(ECO_SETTINGS) -- \
 	  $(MAKE) --no-print-directory -f $(TOP)/Makefile eco-run
 
 eco-run:
 	@mkdir -p $(ECO_RESULTS)
-	@$(ORFS) FLOW_VARIANT=eco run ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
+	@$(ORFS_FINAL) FLOW_VARIANT=eco run ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
 	  ECO_SDC=$(ROOT)/sdc/pdi_top.sdc ECO_RESULTS=$(ECO_RESULTS) \
 	  RUN_SCRIPT=$(TOP)/eco_edits.tcl RUN_LOG_NAME_STEM=eco_edits
-	@$(ORFS) FLOW_VARIANT=eco run ECO_ODB=$(ECO_RESULTS)/eco_edits.odb ECO_SPEF=$(RESULTS)/6_final.spef \
+	@$(ORFS_FINAL) FLOW_VARIANT=eco run ECO_ODB=$(ECO_RESULTS)/eco_edits.odb ECO_SPEF=$(RESULTS)/6_final.spef \
 	  ECO_STALE_NETS=$(ECO_RESULTS)/eco_edits_nets.txt \
 	  ECO_SDC=$(ROOT)/sdc/pdi_top.sdc ECO_SHIFT_SDC=$(ROOT)/sdc/pdi_top_shift.sdc ECO_RESULTS=$(ECO_RESULTS) \
 	  RUN_SCRIPT=$(TOP)/eco_reroute.tcl RUN_LOG_NAME_STEM=eco
-	@$(ORFS) FLOW_VARIANT=eco do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	@$(ORFS_FINAL) FLOW_VARIANT=eco do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-finish do-gds
 
 # Last ECO on the routed top of the variant eco: detoured nets buffered at
@@ -146,15 +168,15 @@ ECO2_SETTINGS = $(call settings,FINAL_ECO_.*|FASTROUTE_TCL|GLOBAL_ROUTE_ARGS|DET
 eco2: eco
 	@$(STAGE) eco2 $(ECO2_RESULTS)/6_final.gds \
 	  $(STAMPS)/eco $(TOP)/eco_final.tcl $(TOP)/eco_procs.tcl $(TOP)/fastroute.tcl $(TOP)/final_report.tcl \
-	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(ECO2_SETTINGS) -- \
+	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(FINAL_VIEWS) $(ECO2_SETTINGS) -- \
 	  $(MAKE) --no-print-directory -f $(TOP)/Makefile eco2-run
 
 eco2-run:
 	@mkdir -p $(ECO2_RESULTS)
-	@$(ORFS) FLOW_VARIANT=eco2 run ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	@$(ORFS_FINAL) FLOW_VARIANT=eco2 run ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  ECO_SDC=$(ROOT)/sdc/pdi_top.sdc ECO_SHIFT_SDC=$(ROOT)/sdc/pdi_top_shift.sdc ECO_RESULTS=$(ECO2_RESULTS) \
 	  RUN_SCRIPT=$(TOP)/eco_final.tcl RUN_LOG_NAME_STEM=eco_final
-	@$(ORFS) FLOW_VARIANT=eco2 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	@$(ORFS_FINAL) FLOW_VARIANT=eco2 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-finish do-gds
 
 # Touch-up ECO on the routed top of the variant eco2: nets still over the
@@ -167,15 +189,15 @@ ECO3_SETTINGS = $(call settings,TOUCHUP_.*|SCAN_BUFFER|FASTROUTE_TCL|GLOBAL_ROUT
 eco3: eco2
 	@$(STAGE) eco3 $(ECO3_RESULTS)/6_final.gds \
 	  $(STAMPS)/eco2 $(TOP)/eco_touchup.tcl $(TOP)/eco_procs.tcl $(TOP)/fastroute.tcl $(TOP)/final_report.tcl \
-	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(ECO3_SETTINGS) -- \
+	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(FINAL_VIEWS) $(ECO3_SETTINGS) -- \
 	  $(MAKE) --no-print-directory -f $(TOP)/Makefile eco3-run
 
 eco3-run:
 	@mkdir -p $(ECO3_RESULTS)
-	@$(ORFS) FLOW_VARIANT=eco3 run ECO_ODB=$(ECO2_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_final.spef \
+	@$(ORFS_FINAL) FLOW_VARIANT=eco3 run ECO_ODB=$(ECO2_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_final.spef \
 	  ECO_SDC=$(ROOT)/sdc/pdi_top.sdc ECO_SHIFT_SDC=$(ROOT)/sdc/pdi_top_shift.sdc ECO_RESULTS=$(ECO3_RESULTS) \
 	  RUN_SCRIPT=$(TOP)/eco_touchup.tcl RUN_LOG_NAME_STEM=eco_touchup
-	@$(ORFS) FLOW_VARIANT=eco3 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	@$(ORFS_FINAL) FLOW_VARIANT=eco3 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-finish do-gds
 
 # Clock ECO on the routed top of the variant eco3: the branches of the
@@ -188,15 +210,15 @@ ECO4_SETTINGS = $(call settings,CLOCK_ECO_.*|FASTROUTE_TCL|GLOBAL_ROUTE_ARGS|DET
 eco4: eco3
 	@$(STAGE) eco4 $(ECO4_RESULTS)/6_final.gds \
 	  $(STAMPS)/eco3 $(TOP)/eco_clock.tcl $(TOP)/eco_procs.tcl $(TOP)/fastroute.tcl $(TOP)/final_report.tcl \
-	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(ECO4_SETTINGS) -- \
+	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(FINAL_VIEWS) $(ECO4_SETTINGS) -- \
 	  $(MAKE) --no-print-directory -f $(TOP)/Makefile eco4-run
 
 eco4-run:
 	@mkdir -p $(ECO4_RESULTS)
-	@$(ORFS) FLOW_VARIANT=eco4 run ECO_ODB=$(ECO3_RESULTS)/6_final.odb ECO_SPEF=$(ECO3_RESULTS)/6_final.spef \
+	@$(ORFS_FINAL) FLOW_VARIANT=eco4 run ECO_ODB=$(ECO3_RESULTS)/6_final.odb ECO_SPEF=$(ECO3_RESULTS)/6_final.spef \
 	  ECO_SDC=$(ROOT)/sdc/pdi_top.sdc ECO_SHIFT_SDC=$(ROOT)/sdc/pdi_top_shift.sdc ECO_RESULTS=$(ECO4_RESULTS) \
 	  RUN_SCRIPT=$(TOP)/eco_clock.tcl RUN_LOG_NAME_STEM=eco_clock
-	@$(ORFS) FLOW_VARIANT=eco4 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	@$(ORFS_FINAL) FLOW_VARIANT=eco4 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-finish do-gds
 
 # Repair on the routed top of the variant eco4, on its extraction, by the
@@ -208,22 +230,22 @@ ECO5_RESULTS := $(WORK)/results/asap7/pdi_top/eco5
 eco5: eco4
 	@$(STAGE) eco5 $(ECO5_RESULTS)/6_final.gds \
 	  $(STAMPS)/eco4 $(TOP)/eco_clock.tcl $(TOP)/eco_procs.tcl $(TOP)/fastroute.tcl $(TOP)/final_report.tcl \
-	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(ECO4_SETTINGS) -- \
+	  $(ROOT)/sdc/pdi_top.sdc $(ROOT)/sdc/pdi_top_shift.sdc $(SLICE_GDS) $(FINAL_VIEWS) $(ECO4_SETTINGS) -- \
 	  $(MAKE) --no-print-directory -f $(TOP)/Makefile eco5-run
 
 eco5-run:
 	@mkdir -p $(ECO5_RESULTS)
-	@$(ORFS) FLOW_VARIANT=eco5 run ECO_ODB=$(ECO4_RESULTS)/6_final.odb ECO_SPEF=$(ECO4_RESULTS)/6_final.spef \
+	@$(ORFS_FINAL) FLOW_VARIANT=eco5 run ECO_ODB=$(ECO4_RESULTS)/6_final.odb ECO_SPEF=$(ECO4_RESULTS)/6_final.spef \
 	  ECO_SDC=$(ROOT)/sdc/pdi_top.sdc ECO_SHIFT_SDC=$(ROOT)/sdc/pdi_top_shift.sdc ECO_RESULTS=$(ECO5_RESULTS) \
 	  CLOCK_ECO_TAPS= CLOCK_ECO_REPAIR=1 RUN_SCRIPT=$(TOP)/eco_clock.tcl RUN_LOG_NAME_STEM=eco_repair
-	@$(ORFS) FLOW_VARIANT=eco5 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	@$(ORFS_FINAL) FLOW_VARIANT=eco5 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-finish do-gds
 
 # Clock slew and arrival at the slices' clock pins, each corner alone
 clock-pins: eco5
 	@rm -f $(WORK)/clock_pins.txt
 	@for corner in slow typical fast; do \
-	  $(RUN) CORNERS=$$corner REPORT_ODB=$(ECO5_RESULTS)/6_final.odb REPORT_SPEF=$(ECO5_RESULTS)/6_final.spef \
+	  $(RUN_FINAL) CORNERS=$$corner REPORT_ODB=$(ECO5_RESULTS)/6_final.odb REPORT_SPEF=$(ECO5_RESULTS)/6_final.spef \
 	    REPORT_FILE=$(WORK)/clock_pins.txt RUN_SCRIPT=$(TOP)/report_clock_pins.tcl \
 	    RUN_LOG_NAME_STEM=clock_pins_$$corner || exit 1; \
 	done
@@ -234,7 +256,7 @@ clock-pins: eco5
 views-handoff: eco5
 	@mkdir -p $(WORK)/abstract
 	@for corner in slow typical fast; do \
-	  $(RUN) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
+	  $(RUN_FINAL) CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_CORNERS="slow typical fast" \
 	    ABSTRACT_ODB=$(ECO5_RESULTS)/6_final.odb ABSTRACT_DIR=$(WORK)/abstract \
 	    ABSTRACT_SPEF=$(ECO5_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/sdc/pdi_top.sdc \
 	    RUN_SCRIPT=$(COMMON)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
@@ -245,7 +267,7 @@ views-handoff: eco5
 # build/pictures
 pictures: eco5
 	mkdir -p $(ROOT)/build/pictures
-	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=pictures run \
+	QT_QPA_PLATFORM=offscreen $(ORFS_FINAL) FLOW_VARIANT=pictures run \
 	  RUN_SCRIPT=$(ROOT)/scripts/layout_pictures.tcl RUN_LOG_NAME_STEM=pictures \
 	  PICTURE_GUI=$(ROOT)/scripts/layout_pictures_gui.tcl \
 	  PICTURE_ODB=$(ECO5_RESULTS)/6_final.odb PICTURE_CONGESTION=1 \
