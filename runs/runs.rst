@@ -224,6 +224,13 @@ slice-eco-13        pdi_slice   ECO, routed    +3.6      0.0        --       -- 
 top-route-13        pdi_top     placed         -2.5      -4.3       -24.1    --      --    5,908      seventeenth_pass.rst
 signoff-slice-19    pdi_slice   sign-off, part --        --         --       --      --    --         seventeenth_pass.rst
 top-route-13        pdi_top     global route   -439.2    -37,467    --       13,472  --    --         seventeenth_pass.rst
+slice-route-14      pdi_slice   routed         +8.6      0.0        --       --      0     --         eighteenth_pass.rst
+slice-eco-14        pdi_slice   ECO, routed    +3.6      0.0        --       --      0     --         eighteenth_pass.rst
+top-route-14        pdi_top     placed         -3.1      -8.9       -10.2    --      --    5,909      eighteenth_pass.rst
+top-route-14        pdi_top     global route   -641.6    -105,794   --       13,031  --    --         eighteenth_pass.rst
+signoff-slice-20    pdi_slice   sign-off       +3.6      0.0        +4.0     --      0     7,218      eighteenth_pass.rst
+top-route-14        pdi_top     routed         -611.1    -104,289   --       --      0     --         eighteenth_pass.rst
+own-checks-15       both        netlist checks --        --         --       --      --    --         eighteenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

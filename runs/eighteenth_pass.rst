@@ -1,0 +1,101 @@
+Eighteenth pass
+===============
+
+The build folder of the earlier passes was gone again, so both levels start
+from RTL. The top's RTL is that of ``4c52c4f`` (the bounded wait of
+``55faabf`` and every repair before it), the slice's that of ``61ab440``.
+
+Laying out both levels side by side
+-----------------------------------
+
+Until this pass the top waited for the slice's final views, so a build from
+an empty folder spent the slice's whole flow before the top's synthesis
+started. The top now takes the views of the slice's clock-tree stage
+(``make -f flow/pdi_slice/Makefile early-views``, written from ``4_cts``
+with placement-estimated parasitics, one session a corner, into a folder of
+their own) for synthesis, placement, clock tree and detailed route. Its
+final report, its ECO stages and everything after read the views of the
+slice after its ECO. ``make layout`` runs the schedule at pinned thread
+counts: the slice at 8 threads, the top at 7 to its detailed route beside
+the slice, then the top's ECO stages at 12 (``3023cad``).
+
+The top's placement and route carry the slice's master from the early LEF in
+their database, so the two LEFs must agree. The top's finish stage fails
+when the outline or a pin differs, and prints any change of the
+obstruction. On this pass the obstruction grew by 11 nm at both sides
+(x = 0.133 to 135.923 um on the final LEF, 0.144 to 135.912 um on the early
+one), because the routed slice's ``scan_out[0]`` and ``scan_out[1]`` wires
+drop from M5 to M4 at x = 0.156 um and 135.900 um, at the slice's lower
+corners. No other wire of the slice comes within 0.3 um of its side edges.
+DRC of the merged GDS at the top's sign-off is the check of that corner.
+
+The slice again (slice-route-14, slice-eco-14, signoff-slice-20)
+----------------------------------------------------------------
+
+``make -f flow/pdi_slice/Makefile views NUM_CORES=8`` at ``4c52c4f``. Stage
+times: synthesis 2.4 minutes, floorplan 2.3, placement 8.4, clock tree 5.2,
+global route 9.2, route 52 (of which the detailed route 48), finish 3.4,
+ECO 43 and views 1.6, 2 hours 7 minutes in all. The detailed route ran
+beside the top's clock tree and detailed route. It repeats ``slice-route-12`` and ``slice-eco-12``
+exactly::
+
+    detailed route   15,737  2,074  1,600  40  2  2  0 violations
+    final report     worst slack +8.55 ps, no slew, capacitance or hold miss
+    ECO route        1,457  576  548  4  0 violations (31.5 minutes)
+    ECO report       worst slack +3.56 ps, no slew, capacitance or hold miss
+
+``signoff run signoff/pdi_slice.toml -j 8`` on it (``signoff-slice-20``, 23
+minutes beside the top's detailed route) gives SIGNOFF PASS: 29 checks
+passed, with frozen, antenna, rebuilt, levels and faults not applicable.
+Setup +3.6 ps, hold +4.0 ps, cell area 7,218.3 um2, and the record check
+finds every figure within its tolerance of runs/signoff.csv.
+
+The top (top-route-14)
+----------------------
+
+``make -f flow/pdi_top/Makefile route NUM_CORES=7`` on the early views,
+started as soon as they were written, about 20 minutes after the slice's
+start. Stage times: synthesis 1.3 minutes, floorplan 1.5, placement 14,
+clock tree 16, global route 4.7 and route 111, of which the detailed route
+took 107 (seven passes, 18,272, 2,074, 1,421, 63, 23, 23 and 0 violations,
+24.6 GB at its peak). The finish stage then ran on the slice's final views and GDS. The flow's reports::
+
+    placed           slow setup -3.1 ps on 7 endpoints, hold -1.3 ps
+                     fast hold -10.2 ps; 34,970 logic cells
+    clock tree       wns -388.9 ps
+    global route     wns -641.6 ps, tns -105,794 ps; 13,031 of wire overflow
+    final report     wns -611.1 ps, tns -104,289 ps
+                     setup 469, hold 349, slew 446, capacitance 4 violations
+
+The placed misses are three command credits of the redirect stage (each
+credit register to itself) and four token counters of the return crossbar
+into a clock gate's ``ENA``, each within 3.1 ps. The worst path after the
+route is the AHB crossing (``u_ahb_slave/word_hold[0]`` to
+``u_csr/rdata_hold[0]``, 1,617 ps against its 1 ns bound), as on
+``top-route-13``. Against ``top-route-12`` (RTL of ``61ab440``: -784.8 ps,
+tns -35,000 ps, 281 setup and 121 hold endpoints) the worst slack is better
+and the total worse.
+
+Project checks on the routed netlists (own-checks-15)
+-----------------------------------------------------
+
+On the netlist of ``top-route-14`` (the base variant's final netlist, before
+the top's ECO stages) and that of ``slice-eco-14``, copied aside so that the
+running ECO stages could not change them:
+
+=========================== ==================================================
+check                       result
+=========================== ==================================================
+``make check-latency``      24 cycles for all 64 port, index slice and vertex
+                            slice combinations, bench pass
+``make check-scan``         2 slice chains of 3,262 and 10 top chains (eight of
+                            3,262, one of 8,801, one of 83) shift without error
+``make check-reset-x``      no unknown control output after reset, on the RTL
+                            and on both netlists
+``make check-slvt``         slice 2.4% of 54,131 cells, top 1.6% of 50,282
+``make check-channels``     11.88 um between slices 1 to 3 and at the bend
+``make check-utilization``  slice 53.65% placed, 59.09% after its ECO
+=========================== ==================================================
+
+Flat timing and the slice port budgets need the top's sign-off, which has
+not run on this RTL.

@@ -42,8 +42,10 @@ cycles over seeds 1 to 12, the worst on seed 8 (`bench-9`).
 
 This RTL is laid out only in part. The slice, whose RTL the bounded wait
 does not touch, is routed, taken through its ECO and signed off
-(`slice-eco-12`, `signoff-slice-18`: SIGNOFF PASS). The top on this RTL has
-not finished its layout (see State). The last finished and signed-off
+(`slice-eco-12`, `signoff-slice-18`: SIGNOFF PASS), and signed off again
+when rebuilt from an empty build folder (`slice-eco-14`, `signoff-slice-20`).
+The top on this RTL is routed (`top-route-14`) but has not finished its ECO
+stages or sign-off (see State). The last finished and signed-off
 layout of the top is of the RTL of commit `25afd06`, which has none of the
 repairs above: the top routed on the slice before it and taken through its
 three ECO stages (`signoff-top-8`: setup +17.0 ps, hold +4.0 ps, DRC, LVS,
@@ -55,18 +57,20 @@ stands in [signoff/pending](signoff/pending) with its figure.
 
 Each figure names the run that made it; the State section gives the
 commit of each run's flow. The RTL figures and the slice's are of this
-commit's RTL; the top's are of the design before the repairs (RTL of
-`25afd06`), on the slice of the first split (`slice-eco-7`).
+commit's RTL, as are the netlist checks, SLVT share and channels of the
+routed top before its ECO stages (`top-route-14`); the top's sign-off
+figures are of the design before the repairs (RTL of `25afd06`), on the
+slice of the first split (`slice-eco-7`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, blocks resident, random slices | >= 1000 primitives per 1000 cycles | 1000: 29,987 to 30,003 primitives in 30,000 cycles on seeds 1 to 12, worst seed 8 (838 to 856 before the repairs, `bench-2`) | bench `workload` (`bench-9`) |
 | latency, hit to first beat, RTL | <= 24 cycles, equal for all pairs | 24 for all 64 port and slice pairs | bench `latency` (`bench-9`) |
 | AHB access in the first `fab_clk` cycle after a fabric release, and a write caught by the fabric reset | served; carried out once or answered with ERROR | met in the RTL; not laid out: on the last finished top (RTL of `25afd06`) 16 of 16 writes at the first or second edge after the release got OKAY and left the register unchanged, and a caught write took the master's reset data | bench `reset_fab_edges` and `reset_fab` (`bench-10`) |
-| latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs, on the RTL before the bounded wait (`61ab440`) | `make check-latency` on `slice-eco-12` in `top-route-12` (own-checks-14) |
+| latency on the routed netlists | <= 24 cycles, equal for all pairs | 24 for all 64 combinations, so all 16 port and slice pairs, on this RTL (the routed top before its ECO stages) | `make check-latency` on `slice-eco-14` in `top-route-14` (own-checks-15) |
 | slice outline | <= 18,000 um2, near square | 136.08 x 131.76 um, 17,930 um2 | `signoff-slice-18` |
 | top outline | <= 190,000 um2, outer edges 1.8 to 2.2 | 615.60 x 298.94 um, 184,030 um2 bounding box, 2.06 to 1 | `signoff-top-8` (floorplan of `top-route-8`) |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS on this RTL, 29 checks pass (`signoff-slice-17` on `slice-eco-11` failed clock pin slew, the port buffer of `test_mode` and `record`) | `signoff-slice-18` on `slice-eco-12` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS on this RTL, 29 checks pass, again on the same layout rebuilt from an empty build folder (`signoff-slice-17` on `slice-eco-11` failed clock pin slew, the port buffer of `test_mode` and `record`) | `signoff-slice-18` on `slice-eco-12`, `signoff-slice-20` on `slice-eco-14` |
 | slice setup, SS, extracted, both modes | >= 0 | +3.6 ps in func, +4,297 ps in shift (+8.8 ps on the RTL before, `signoff-slice-16`) | `signoff-slice-18` |
 | slice hold, FF, extracted, both modes | >= 0 | +4.0 ps (+9.1 ps on the RTL before) | `signoff-slice-18` |
 | slice clock pin slew, typical | <= 60 ps | 41.4 ps (70.8 ps before the ECO's SRAM clock buffers, `signoff-slice-17`) | `signoff-slice-18` |
@@ -83,11 +87,11 @@ commit's RTL; the top's are of the design before the repairs (RTL of
 | flat timing, both levels | >= 0 | setup +17.0 ps, hold +3.0 ps; 3,489 of 65,607 setup endpoints cross a slice boundary, none failing | `make check-flat-timing` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | slice port budgets, four contexts | 700 ps late, 0 ps early, outside the slice (550 ps late until `f0d9f63`) | not measured on the new split; against the first: slice 3's `miss_valid` at 670.4 ps late, slice 1's `ret_req_valid` at -59.0 ps early at FF | `make check-port-budgets` on `slice-eco-7` in `top-eco-17` (own-checks-8) |
 | static drop, top | <= 2.5% | 1.42% (VDD), 1.60% (VSS); 4.00% in the first full pass | `signoff-top-8` |
-| SLVT share | <= 32% per level | slice 2.4% on this RTL, top 1.3% on the RTL before the bounded wait | `make check-slvt` on `slice-eco-12`, `top-route-12` (own-checks-14) |
-| slice utilization | 54% | 53.65% placed, 59.09% routed (55.76% and 61.62% with decoded normals in the buffers, `slice-route-11`) | `make check-utilization` on `slice-route-12` and its ECO `slice-eco-12` (own-checks-13, utilization alone) |
-| channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-route-12` (own-checks-14) |
-| scan shift through every chain | all chains | 12 chains pass on the RTL before the bounded wait | `make check-scan` on `slice-eco-12` in `top-route-12` (own-checks-14) |
-| no unknown control output after reset | none | none, on the RTL before the bounded wait and on its routed netlists | `make check-reset-x` on `slice-eco-12` in `top-route-12` (own-checks-14) |
+| SLVT share | <= 32% per level | slice 2.4%, top 1.6% before its ECO stages, on this RTL | `make check-slvt` on `slice-eco-14`, `top-route-14` (own-checks-15) |
+| slice utilization | 54% | 53.65% placed, 59.09% routed (55.76% and 61.62% with decoded normals in the buffers, `slice-route-11`) | `make check-utilization` on `slice-route-14` and its ECO `slice-eco-14` (own-checks-15) |
+| channels between slices | <= 12 um | 11.88 um | `make check-channels` on `top-route-14` (own-checks-15) |
+| scan shift through every chain | all chains | 12 chains pass on this RTL (the routed top before its ECO stages) | `make check-scan` on `slice-eco-14` in `top-route-14` (own-checks-15) |
+| no unknown control output after reset | none | none, on this RTL and on its routed netlists (the top before its ECO stages) | `make check-reset-x` on `slice-eco-14` in `top-route-14` (own-checks-15) |
 | line and branch coverage | >= 90% | slice 100% and 100%, top 100% and 100% (1,043 lines, 488 branches) | `signoff-slice-17` (slice) and `function-7` (top), on this RTL |
 | mutants, all and control | >= 26 of 30, >= 14 of 20 | top 30 and 17, slice 30 and 19 | `mutants-8` (top) and `mutants-7` (slice), `signoff run --only mutants` on this RTL |
 | slice cells (estimate) | about 26,000 | 43,454 synthesized (45,113 on the RTL before) | `signoff-slice-18` |
@@ -113,22 +117,23 @@ over, `fab_rst_n` as the AHB slave's HRESETn, and shift constraints that
 time every gated register and the `scan_en` tree. The slice's RTL is the
 same as at `61ab440`. On it the slice is routed (`slice-route-12`, 0
 violations), taken through its ECO (`slice-eco-12`) and signed off
-(`signoff-slice-18`, SIGNOFF PASS), and the flow at `eb03be6` repeats both
-exactly from an empty build folder (`slice-route-13`, `slice-eco-13`: +8.55
-ps and +3.56 ps in the flow's reports, 0 violations). The top on the RTL of
+(`signoff-slice-18`, SIGNOFF PASS). The flow of `3023cad` repeats both
+exactly from an empty build folder (`slice-route-14`, `slice-eco-14`: +8.55
+ps and +3.56 ps in the flow's reports, 0 violations), and that layout is
+signed off again (`signoff-slice-20`, SIGNOFF PASS). The top on this
+commit's RTL is routed on that slice (`top-route-14`: -611.1 ps in the
+flow's final report, 0 violations) and is in its ECO stages; it has no
+sign-off, flat timing or port budget measurement yet. The top on the RTL of
 `61ab440` was routed (`top-route-12`) and taken through its first three ECO
 stages (`top-eco-22`: -17.5 ps on 20 setup endpoints and 1 routing
 violation in the flow's final report); its clock ECO stage and sign-off did
-not finish. The top on this commit's RTL (`top-route-13`, started at
-`1209379` on `slice-eco-13`'s views) reached its detailed route (after
-global route -439.2 ps with 13,472 of overflow in the flow's report) and
-has not finished its layout, so there is no top layout, sign-off, flat
-timing or port budget measurement of this RTL. The sign-off of
-`slice-eco-13` (`signoff-slice-19`) had passed 19 checks, slack, clocks,
-routing and LVS among them, with none failed, when it was stopped unfinished. The top's ECO scripts (flow/pdi_top/eco_*.tcl) are the stages that
-`make signoff` runs after the top's route. The clock ECO stage runs without
-taps, since taps name nets of one routed tree; those of `top-eco-22`'s tree
-are in the flow's config at `eb03be6`.
+not finish. `make layout` lays out both levels side by side: the top is
+placed, given its clock tree and routed on the views of the slice's clock
+tree stage while the slice is routed, and its final report and ECO stages
+read the slice's final views. The top's ECO scripts (flow/pdi_top/eco_*.tcl)
+are the stages that it runs after the top's route. The clock ECO stage runs
+without taps, since taps name nets of one routed tree; those of
+`top-eco-22`'s tree are in the flow's config at `eb03be6`.
 
 The rest of this section is of the design before the repairs (RTL of
 `25afd06`). RTL freeze was declared at commit `8b12fc3`. Two RTL changes followed, each
@@ -151,8 +156,9 @@ their own with the commands unchanged), and the touch-up ECO `top-eco-17`.
 Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
 
-- The top on this RTL has not finished its layout (`top-route-13`,
-  runs/seventeenth_pass.rst). The top on the RTL before the bounded wait
+- The top on this RTL is routed (`top-route-14`, runs/eighteenth_pass.rst)
+  with -611.1 ps and 469 setup endpoints in the flow's final report, and has
+  not finished its ECO stages or sign-off. The top on the RTL before the bounded wait
   (`top-route-12` to `top-eco-22`, runs/fifteenth_pass.rst,
   runs/sixteenth_pass.rst) was routed to 0 violations at 12 threads, with
   the flow's final report at -784.8 ps after the route, -130.6 ps after the
@@ -248,19 +254,16 @@ floorplan check.
 
     make signoff
 
-rebuilds both levels from RTL to GDS (ten hours or more of flow on eight
-threads, of which the slice takes about four, and the top's detailed route
-alone took 2 hours 52 minutes in `top-route-10`; each level's database and
-views are those of its ECO stages: the slice's repairs on the routed slice
-and routes the changed nets again; the top's first matches the slice clock
-pins, repairs on the routed top and routes the whole top again, 80
-minutes on the first slice, while on the signed-off one `top-eco-19` was
-still routing after 90, its second buffers the nets that that route took round the leg,
-repairs again and routes the whole top from the kept global routes, about 70
-minutes, and the touch-up `eco3` buffers the last slow nets on guides of its
-own and routes again, about 85 minutes), runs `signoff` on each and then the
-project's own checks,
-which the sign-off command does not make: scan shift, four-state reset,
+rebuilds both levels from RTL to GDS with `make layout`, runs `signoff` on
+each and then the project's own checks. `make layout` takes the slice at 8
+threads to its clock tree and writes the views of that stage, then routes
+the slice and takes it through its ECO (2 hours 7 minutes from an empty
+build folder in `slice-eco-14`) while the top, at 7 threads, is placed,
+given its clock tree and routed on those views (ready about 2 hours 50 minutes
+after the start in `top-route-14`). The top's five ECO stages then run at 12
+threads on the slice's final views, each routing the whole top again in
+about 70 to 110 minutes. The own checks cover what the sign-off command does
+not make: scan shift, four-state reset,
 latency on the routed netlists, flat timing, slice port budgets, SLVT share,
 utilization and channel widths. Each of those checks has a `-selftest`
 target that feeds it a bad input and passes only if the check fails.
