@@ -235,9 +235,12 @@ Each item stands in signoff/pending with its figure and run.
   an open turn with a pointer of its own in the redirect stage and the
   return crossbar, and ``fab_rst_n`` as the AHB slave's HRESETn. The slice
   is laid out on it (``slice-route-12`` and its ECO ``slice-eco-12``) and
-  signed off on it (``signoff-slice-18``: setup +3.6 ps, hold +4.0 ps), at
-  53.65% placed utilization. The top has not finished its layout on it, so
-  its views are not yet part of the hand-off. The top's figures below are
+  signed off on it (``signoff-slice-18``: setup +3.6 ps, hold +4.0 ps, and
+  again on the same layout rebuilt as ``slice-eco-14`` in
+  ``signoff-slice-20``), at 53.65% placed utilization. The top on it is
+  routed (``top-route-14``) and taken through the first of its five ECO
+  stages (``top-eco-26``, -674.8 ps in the flow's final report), and is not
+  signed off, so its views are not yet part of the hand-off. The top's figures below are
   of the last finished top, whose RTL is that of ``25afd06``, on the slice
   of the first split (``signoff-slice-12``, on ``slice-eco-7``).
 - Throughput with random slices is 1000 primitives per 1000 cycles in the
@@ -256,6 +259,9 @@ Each item stands in signoff/pending with its figure and run.
   about 20 ps of spread planned. The first ECO now matches them on the
   extracted parasitics: on ``top-route-10`` they read 305.5 to 375.7 ps,
   and ``top-eco-19`` moved whole delay buffers to bring each nearest the
-  mean of 334.2 ps; its route has not finished.
+  mean of 334.2 ps; its route has not finished. On this RTL they read
+  299.7 to 394.2 ps at SS on ``top-route-14``, and ``top-eco-26`` added
+  three delay buffers to slice 1's branch and took one from slice 2's; the
+  pins have not been measured on its routed result.
 - Flat timing passes on the first split; the slice port budgets failed on
   it (the table above) and have not been measured on the new split.

@@ -99,3 +99,47 @@ check                       result
 
 Flat timing and the slice port budgets need the top's sign-off, which has
 not run on this RTL.
+
+First ECO stage (top-eco-26)
+----------------------------
+
+``make -f flow/pdi_top/Makefile eco5 NUM_CORES=12``, started when
+``top-route-14`` had finished, ran the finish stage on the slice's final
+views and then the variant ``eco``. The slice clock pins read 373.8, 299.7,
+388.7 and 394.2 ps at SS on the extracted parasitics (mean 364.1 ps); the
+stage added three delay buffers to slice 1's branch and took one from slice
+2's. The repair on the extracted parasitics::
+
+    before repair           -611.1 ps, tns -107,383 ps; 394 slew, 4 capacitance
+    after design repair     -96.6 ps; 7 slew, 0 capacitance
+    after timing repair     setup -13.1 ps, hold +20.0 ps (estimate), 6 slew
+    6,985 cells added, 275 resized; wires of 51,653 nets taken up for the full route
+
+The global route reported 15,976 of overflow. The detailed route took 112
+minutes and ended with 2 violations after its 64th pass (19,930, 2,520,
+2,117, 115, 28 and 21 in the first six): two shorts on M6 between top nets
+(``table_rdata[159]`` and ``net33918``) and slice 0's obstruction at
+x = 137.95 um, y = 127.3 um, at the slice's upper corner next to the spine.
+The flow's final report of the variant ``eco``::
+
+    wns max -674.84      tns max -32348.85
+    setup violation count 392     hold violation count 201
+    max slew violation count 309  max cap violation count 4
+
+      u_redirect/g_credit[0].credit[0] -> u_redirect/pending[23]   -674.8
+      u_ahb_slave/wdata_hold[13] -> u_csr/err[3]                   -447.5  (AHB crossing)
+
+The worst path has 1.26 ns of logic in the redirect queue's offer, then
+a BUFx10 (``u_redirect/place13922``) that drives 91.8 fF with 518 ps of wire
+delay and 1,559 ps of slew at its far pin. This is the same kind of
+loss as on ``top-eco-20`` (-808.3 ps): the repair buffered the nets as they
+were estimated from placement, and the routed nets came out longer. The
+second ECO stage buffers such detoured nets at their drivers.
+
+Not finished in this pass
+-------------------------
+
+The second ECO stage (``top-eco-27``, variant ``eco2``) started at 20:40 and
+was stopped with the session. The touch-up, clock and repair stages, the
+top's sign-off in both modes, flat timing, the slice port budgets in four
+contexts and the clock pins on the final layout have not run on this RTL.

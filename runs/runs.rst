@@ -231,6 +231,8 @@ top-route-14        pdi_top     global route   -641.6    -105,794   --       13,
 signoff-slice-20    pdi_slice   sign-off       +3.6      0.0        +4.0     --      0     7,218      eighteenth_pass.rst
 top-route-14        pdi_top     routed         -611.1    -104,289   --       --      0     --         eighteenth_pass.rst
 own-checks-15       both        netlist checks --        --         --       --      --    --         eighteenth_pass.rst
+top-eco-26          pdi_top     ECO, routed    -674.8    -32,349    --       15,976  2     --         eighteenth_pass.rst
+top-eco-27          pdi_top     ECO, stopped   --        --         --       --      --    --         eighteenth_pass.rst
 =================== =========== ============== ========= ========== ======== ======= ===== ========== ======================
 
 Cell counts

@@ -44,8 +44,8 @@ This RTL is laid out only in part. The slice, whose RTL the bounded wait
 does not touch, is routed, taken through its ECO and signed off
 (`slice-eco-12`, `signoff-slice-18`: SIGNOFF PASS), and signed off again
 when rebuilt from an empty build folder (`slice-eco-14`, `signoff-slice-20`).
-The top on this RTL is routed (`top-route-14`) but has not finished its ECO
-stages or sign-off (see State). The last finished and signed-off
+The top on this RTL is routed (`top-route-14`) and through its first ECO
+stage, but has not finished its ECO stages or sign-off (see State). The last finished and signed-off
 layout of the top is of the RTL of commit `25afd06`, which has none of the
 repairs above: the top routed on the slice before it and taken through its
 three ECO stages (`signoff-top-8`: setup +17.0 ps, hold +4.0 ps, DRC, LVS,
@@ -122,8 +122,10 @@ exactly from an empty build folder (`slice-route-14`, `slice-eco-14`: +8.55
 ps and +3.56 ps in the flow's reports, 0 violations), and that layout is
 signed off again (`signoff-slice-20`, SIGNOFF PASS). The top on this
 commit's RTL is routed on that slice (`top-route-14`: -611.1 ps in the
-flow's final report, 0 violations) and is in its ECO stages; it has no
-sign-off, flat timing or port budget measurement yet. The top on the RTL of
+flow's final report, 0 violations) and taken through the first of its five
+ECO stages (`top-eco-26`: -674.8 ps, 392 setup endpoints and 2 routing
+violations, all of which the later stages route again); its later ECO
+stages, sign-off, flat timing and port budgets have not run. The top on the RTL of
 `61ab440` was routed (`top-route-12`) and taken through its first three ECO
 stages (`top-eco-22`: -17.5 ps on 20 setup endpoints and 1 routing
 violation in the flow's final report); its clock ECO stage and sign-off did
@@ -157,8 +159,11 @@ Open, each with its figure in [signoff/pending](signoff/pending) and its
 cause in [runs/](runs/runs.rst):
 
 - The top on this RTL is routed (`top-route-14`, runs/eighteenth_pass.rst)
-  with -611.1 ps and 469 setup endpoints in the flow's final report, and has
-  not finished its ECO stages or sign-off. The top on the RTL before the bounded wait
+  and taken through its first ECO stage (`top-eco-26`: -674.8 ps, 392 setup
+  endpoints, 309 slew pins and 2 routing violations in the flow's final
+  report). The worst path loses 518 ps in one detoured wire, the kind that
+  the second stage buffers at its driver. The second ECO stage was stopped
+  unfinished, and the later stages and the sign-off have not run. The top on the RTL before the bounded wait
   (`top-route-12` to `top-eco-22`, runs/fifteenth_pass.rst,
   runs/sixteenth_pass.rst) was routed to 0 violations at 12 threads, with
   the flow's final report at -784.8 ps after the route, -130.6 ps after the
