@@ -17,7 +17,10 @@ their own) for synthesis, placement, clock tree and detailed route. Its
 final report, its ECO stages and everything after read the views of the
 slice after its ECO. ``make layout`` runs the schedule at pinned thread
 counts: the slice at 8 threads, the top at 7 to its detailed route beside
-the slice, then the top's ECO stages at 12 (``3023cad``).
+the slice, then the top's ECO stages at 12 (``3023cad``). From an empty build folder the
+top's detailed route started 58 minutes after the slice's synthesis, and the
+routed top was written 2 hours 48 minutes after it (file times of the
+logs and databases).
 
 The top's placement and route carry the slice's master from the early LEF in
 their database, so the two LEFs must agree. The top's finish stage fails
@@ -58,7 +61,8 @@ started as soon as they were written, about 20 minutes after the slice's
 start. Stage times: synthesis 1.3 minutes, floorplan 1.5, placement 14,
 clock tree 16, global route 4.7 and route 111, of which the detailed route
 took 107 (seven passes, 18,272, 2,074, 1,421, 63, 23, 23 and 0 violations,
-24.6 GB at its peak). The finish stage then ran on the slice's final views and GDS. The flow's reports::
+24.6 GB at its peak). The finish stage then ran on the slice's final views
+and GDS. The flow's reports::
 
     placed           slow setup -3.1 ps on 7 endpoints, hold -1.3 ps
                      fast hold -10.2 ps; 34,970 logic cells
