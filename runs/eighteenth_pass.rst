@@ -143,7 +143,19 @@ second ECO stage buffers such detoured nets at their drivers.
 Not finished in this pass
 -------------------------
 
-The second ECO stage (``top-eco-27``, variant ``eco2``) started at 20:40 and
-was stopped with the session. The touch-up, clock and repair stages, the
+The second ECO stage (``top-eco-27``, variant ``eco2``) started at 20:40 on
+``top-eco-26``'s routed database and extraction. Its session found 79 nets
+routed more than twice their span (``cmd_data[113]`` at 673.1 um for
+120.8 um between its pins, ``table_rdata[151]`` at 611.1 um for 213.6 um),
+buffered them at their drivers and repaired again::
+
+    before the edits        229 slew and 0 capacitance violations
+    after design repair     126 slew
+    after timing repair     52 slew; setup -33.6 ps, hold +10.0 ps (estimate)
+    786 cells added, 214 resized; wires of 55,696 nets taken up for the detailed route
+
+Four L2 port registers late at 537 ps found no leaf nearer the port
+registers' mean of 478.7 ps. The stage's detailed route was stopped
+unfinished, so it has no routed result. The touch-up, clock and repair stages, the
 top's sign-off in both modes, flat timing, the slice port budgets in four
 contexts and the clock pins on the final layout have not run on this RTL.
