@@ -154,8 +154,11 @@ buffered them at their drivers and repaired again::
     after timing repair     52 slew; setup -33.6 ps, hold +10.0 ps (estimate)
     786 cells added, 214 resized; wires of 55,696 nets taken up for the detailed route
 
-Four L2 port registers late at 537 ps found no leaf nearer the port
-registers' mean of 478.7 ps. The stage's detailed route was stopped
+It moved no port register: for 189 late ones (136 in the ingress at 525.3
+to 528.1 ps, 53 in the L2 port at 534.3 to 538.1 ps) it found no leaf
+nearer the port registers' mean of 478.7 ps. The latest arrives 59.4 ps
+after the mean in the stage's own timing, and sign-off's port register skew
+has not been measured on this layout. The stage's detailed route was stopped
 unfinished, so it has no routed result. The touch-up, clock and repair stages, the
 top's sign-off in both modes, flat timing, the slice port budgets in four
 contexts and the clock pins on the final layout have not run on this RTL.
